@@ -88,3 +88,8 @@ min = 70.4
 figure = "read_gbps_per_decoder"
 value = "bench_read_gbps / bench_decoders"
 min = 35.2
+
+# Outline at RTL freeze: 50% starting utilization of the frozen design
+[[goal]]
+figure = "die_area_um2"
+max = 25800
