@@ -37,21 +37,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for 50% utilization outside the macros and their halos, at 5:1
-set utilization 0.50
-set aspect 5.0
+# Report the starting utilization of the fixed core. The outline was set at
+# RTL freeze from 50% utilization outside the macros and their halos, at 5:1,
+# and stays fixed so that closure changes to the netlist raise utilization
+# and leave the outline to chip integration unchanged.
 set row_height 0.27
 set site_width 0.054
-set core_area [expr {$cell_area / $utilization + $macro_footprint}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / (4 * $site_width)) * 4 * $site_width}]
-puts [format "floorplan: cells %.1f um2, macros with halos %.1f um2, core %.2f x %.2f um" \
-  $cell_area $macro_footprint $core_width $core_height]
-
-# Leave a margin of four rows for the pins
 set margin [expr {4 * $row_height}]
+set core_width 351.216
+set core_height 70.74
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set free_area [expr {$core_width * $core_height - $macro_footprint}]
+puts [format "floorplan: cells %.1f um2, macros with halos %.1f um2, core %.3f x %.2f um, starting utilization %.1f%%" \
+  $cell_area $macro_footprint $core_width $core_height [expr {100.0 * $cell_area / $free_area}]]
+
+# Leave a margin of four rows for the pins
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -247,6 +248,15 @@ place_edge_pins $west_south west [expr {$margin + $pin_keepout}] $log_low {M4 M6
 foreach bterm [$block getBTerms] {
   if {[[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
     error "floorplan: pin [$bterm getName] has no place"
+  }
+}
+
+# Give every tie load its own tie cell. One TIEHI drove 581 pins across
+# the die, the reset synchronizers' RESETN among them, at 15.8 ns of slew.
+foreach master [lsort -unique [lmap inst [$block getInsts] {
+    expr {[string match TIE* [[$inst getMaster] getName]] ? [[$inst getMaster] getName] : ""}}]] {
+  if {$master ne ""} {
+    repair_tie_fanout -separation 0.5 $master/[expr {[string match TIEHI* $master] ? "H" : "L"}]
   }
 }
 
