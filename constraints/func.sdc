@@ -64,6 +64,17 @@ set_input_delay {*}$mgmt_reference -min 0 $register_inputs
 set_output_delay {*}$mgmt_reference -max 4500 $register_outputs
 set_output_delay {*}$mgmt_reference -min 0 $register_outputs
 
+# Scan ports, west edge. scan_en holds every flop on D in this mode, so the
+# ports carry nothing, and they get the controller's budget against core_clk
+# only so that no port is left without one. The mgmt chain's ports then time
+# as crossings, under the bounds below.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$core_reference -max 400 $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
+set_output_delay {*}$core_reference -max 400 $scan_outputs
+set_output_delay {*}$core_reference -min 0 $scan_outputs
+
 # Both resets assert asynchronously into their own synchronizer and reach the
 # other domain only through a two-flop synchronizer. Bound them by one core_clk
 # period and drop hold, since neither clock launches them.

@@ -25,6 +25,7 @@ if {$mode eq "ci"} {
   exit
 }
 global_placement -timing_driven -density $density
+source flow/port_buffers.tcl
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout

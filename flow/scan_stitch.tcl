@@ -16,16 +16,19 @@ proc driver_of {net} {
 }
 
 # Name the regions by the cells at their clock roots. The table's entry gates
-# sit below the buffer gate and are traced through.
+# sit below the buffer gate and are traced through. The control and ungated
+# flops, both on core_clk, share one chain group, so that 16 port pairs give
+# buffer 8 chains, write 4, read 2, control 1 and mgmt 1, each under the
+# 1,000-flop limit.
 set region_roots {
   u_gate_read.icg read
   u_gate_buffer.icg buffer
   u_gate_write.icg write
   u_gate_control.icg control
-  u_core_clock_mux.mux ungated
+  u_core_clock_mux.mux control
   u_mgmt_clock_mux.mux mgmt
 }
-set region_order {mgmt control ungated read buffer write}
+set region_order {mgmt control read buffer write}
 
 # Trace each scan flop's clock back to its region
 puts "scan stitch: tracing clocks"
@@ -267,6 +270,13 @@ proc add_buffer {name master net x y} {
 # east from the port along the middle of the strip, one for every 20 um slice,
 # and each spine buffer drives leaf buffers of up to 32 nearby loads.
 set scan_en_net [[$block findBTerm scan_en] getNet]
+
+# Start below the port buffer that placement put at the pin
+set port_loads [$scan_en_net getITerms]
+set port_buffer [[lindex $port_loads 0] getInst]
+if {[llength $port_loads] == 1 && [string match BUF* [[$port_buffer getMaster] getName]]} {
+  set scan_en_net [[$port_buffer findITerm Y] getNet]
+}
 set loads {}
 foreach iterm [$scan_en_net getITerms] {
   if {[$iterm isInputSignal]} {
