@@ -10,13 +10,36 @@ export FLOW_HOME PYTHON_EXE
 
 BUILD := build/ect
 .DEFAULT_GOAL := views
-THREADS ?= 8
+THREADS ?= 14
 CI_THREADS ?= 15
+SIGNOFF_ARGS ?=
+
+# Stage input lists
+# Every stage output depends on its own $(BUILD)/<stage>.inputs, which holds the
+# hashes of the stage's files, its settings and the list of the stage before it.
+# A list is replaced only when its content differs, so a touch or a fresh checkout
+# reruns nothing, and an edit reruns its stage and every stage after it. Runs
+# repeat exactly only at a fixed thread count, so the count is in every list.
+# The lists are written under make -n as well (the + prefix), so that a dry run
+# shows only the stages that would rerun. The list that the output was built from
+# is kept as <stage>.built, and a list that returns to it gets its old date back,
+# so a dry run or an undone edit costs no rerun.
+write_inputs = mkdir -p $(@D) && \
+	{ sha256sum $(1) && printf '%s\n' $(2) && cat $(filter %.inputs,$^) /dev/null; } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else \
+	  if [[ -f $@ && $(3) -nt $@ ]]; then cp -p $@ $(@:.inputs=.built); fi; \
+	  mv $@.new $@; \
+	  if cmp -s $@ $(@:.inputs=.built); then touch -r $(@:.inputs=.built) $@; echo "$(@F) back to its last build"; \
+	  else echo "$(@F) changed"; fi; \
+	fi
+
+.PHONY: FORCE
 
 # Synthesis in ORFS
 ORFS_WORK := $(CURDIR)/build/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/ect/base
-RTL := $(wildcard rtl/*.sv)
+RTL := $(sort $(wildcard rtl/*.sv))
+SYNTH_INPUTS := $(RTL) design.json flow/config.mk constraints/func.sdc
 
 # The platform sets DONT_USE_CELLS unconditionally, so it goes on make's command
 # line. DFFHQx4 has no scan twin and must not be mapped.
@@ -30,28 +53,43 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 # Own stages in OpenROAD
 OPENROAD := openroad -exit -no_init
 STAGE_ENV := ECT_BUILD=$(BUILD) ECT_THREADS=$(THREADS)
-FLOOR_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/corners.tcl flow/picture.tcl flow/picture.py
-PLACE_SCRIPTS := flow/place.tcl flow/corners.tcl scripts/check_placed.tcl flow/picture.tcl flow/picture.py
+FLOOR_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/corners.tcl flow/picture.tcl flow/picture.py
+PLACE_INPUTS := flow/place.tcl flow/corners.tcl flow/port_buffers.tcl scripts/check_placed.tcl flow/picture.tcl \
+	flow/picture.py constraints/func.sdc
 
-.PHONY: synth floorplan place scan cts route gds views own-checks ci ci-model ci-bench ci-flow signoff
+.PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.odb
 
-$(BUILD)/synth.v: $(RTL) design.json flow/config.mk constraints/func.sdc
-	mkdir -p $(BUILD)
+$(BUILD)/synth.inputs: FORCE
+	+@$(call write_inputs,$(SYNTH_INPUTS),'threads=$(THREADS)' 'dont_use=$(DONT_USE)' 'flow_home=$(FLOW_HOME)',$(BUILD)/synth.v)
+
+# ORFS judges by dates and not by make's variables, so its synthesis is cleared
+# before every rerun.
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	$(ORFS) clean_synth
 	$(ORFS) synth 2>&1 | tee $(BUILD)/1_synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(ORFS_WORK)/reports/asap7/ect/base/synth_stat.txt $(BUILD)/1_synth_stat.txt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(FLOOR_SCRIPTS)
+$(BUILD)/floorplan.inputs: $(BUILD)/synth.inputs FORCE
+	+@$(call write_inputs,$(FLOOR_INPUTS),'threads=$(THREADS)',$(BUILD)/2_floorplan.odb)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs | $(BUILD)/synth.v
 	$(STAGE_ENV) ECT_NETLIST=$(BUILD)/synth.v $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/2_floorplan.log
 
-$(BUILD)/3_place.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) constraints/func.sdc
+$(BUILD)/place.inputs: $(BUILD)/floorplan.inputs FORCE
+	+@$(call write_inputs,$(PLACE_INPUTS),'threads=$(THREADS)' 'mode=full',$(BUILD)/3_place.odb)
+
+$(BUILD)/3_place.odb: $(BUILD)/place.inputs | $(BUILD)/2_floorplan.odb
 	$(STAGE_ENV) ECT_PLACE_MODE=full $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place.log
 
-$(BUILD)/3_place_ci.odb: $(BUILD)/2_floorplan.odb $(PLACE_SCRIPTS) constraints/func.sdc
+$(BUILD)/place_ci.inputs: $(BUILD)/floorplan.inputs FORCE
+	+@$(call write_inputs,$(PLACE_INPUTS),'threads=$(CI_THREADS)' 'mode=ci',$(BUILD)/3_place_ci.odb)
+
+$(BUILD)/3_place_ci.odb: $(BUILD)/place_ci.inputs | $(BUILD)/2_floorplan.odb
 	$(STAGE_ENV) ECT_THREADS=$(CI_THREADS) ECT_PLACE_MODE=ci $(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/3_place_ci.log
 
 # Continuous integration
@@ -70,25 +108,55 @@ ci-flow:
 	$(MAKE) THREADS=$(CI_THREADS) $(BUILD)/3_place_ci.odb
 
 # Scan, clock tree, routing and views
+SCAN_INPUTS := flow/scan_stitch.tcl flow/corners.tcl constraints/func.sdc
+CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/port_buffers.tcl flow/picture.tcl flow/picture.py \
+	constraints/func.sdc
+ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
+	flow/route_picture.py constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
+	constraints/func.sdc constraints/shift.sdc
+VIEW_INPUTS := flow/final.tcl flow/corner_views.tcl flow/route_picture.py constraints/func.sdc \
+	constraints/shift.sdc scripts/check_views.py
+
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/6_final.odb
+eco: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 views: $(BUILD)/6_final.gds
 
-$(BUILD)/3_scan.odb: $(BUILD)/3_place.odb flow/scan_stitch.tcl flow/corners.tcl constraints/func.sdc
+$(BUILD)/scan.inputs: $(BUILD)/place.inputs FORCE
+	+@$(call write_inputs,$(SCAN_INPUTS),'threads=$(THREADS)',$(BUILD)/3_scan.odb)
+
+$(BUILD)/3_scan.odb: $(BUILD)/scan.inputs | $(BUILD)/3_place.odb
 	$(STAGE_ENV) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/3_scan.log
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_scan.odb flow/cts.tcl flow/corners.tcl constraints/func.sdc
+$(BUILD)/cts.inputs: $(BUILD)/scan.inputs FORCE
+	+@$(call write_inputs,$(CTS_INPUTS),'threads=$(THREADS)',$(BUILD)/4_cts.odb)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs | $(BUILD)/3_scan.odb
 	$(STAGE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/4_cts.log
 
-$(BUILD)/6_final.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/route_picture.py constraints/func.sdc
+$(BUILD)/route.inputs: $(BUILD)/cts.inputs FORCE
+	+@$(call write_inputs,$(ROUTE_INPUTS),'threads=$(THREADS)',$(BUILD)/5_route.odb)
+
+$(BUILD)/5_route.odb: $(BUILD)/route.inputs | $(BUILD)/4_cts.odb
 	$(STAGE_ENV) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/5_route.log
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/final.tcl flow/corner_views.tcl flow/route_picture.py constraints/func.sdc
+$(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
+	+@$(call write_inputs,$(ECO_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.odb)
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
+	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco.log
+
+$(BUILD)/views.inputs: $(BUILD)/eco.inputs FORCE
+	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/views.inputs | $(BUILD)/6_final.odb
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
 	$(STAGE_ENV) ECT_CORNER=slow $(OPENROAD) flow/corner_views.tcl 2>&1 | tee $(BUILD)/views_slow.log
 	$(STAGE_ENV) ECT_CORNER=fast $(OPENROAD) flow/corner_views.tcl 2>&1 | tee $(BUILD)/views_fast.log
+	python3 scripts/check_views.py --views $(BUILD)/views
 
 # Own checks of what sign-off does not measure. Every check runs, and the
 # target fails at the end if any of them failed.
@@ -100,12 +168,16 @@ OWN_CHECKS := \
 	"python3 scripts/read_latency.py --database $(BUILD)/6_final.odb" \
 	"scripts/reset_xcheck.sh"
 
-own-checks: $(BUILD)/6_final.gds
-	@failed=0; for check in $(OWN_CHECKS); do \
+run_own_checks = failed=0; for check in $(OWN_CHECKS); do \
 	  echo "own-checks: $$check"; \
 	  bash -c "$$check" || { echo "own-checks: FAIL $$check"; failed=1; }; \
 	done; exit $$failed
 
-# Sign-off: every stage, the whole run, then the project's own checks
+own-checks: $(BUILD)/6_final.gds
+	@$(run_own_checks)
+
+# Sign-off: every stage, the whole run, then the project's own checks. A release
+# run passes SIGNOFF_ARGS=--record. The own checks run in a subshell rather than
+# a second make, so that make -n does not start the sign-off run on that line.
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/ect.toml || status=1; $(MAKE) own-checks && exit $${status:-0}
+	signoff run signoff/ect.toml $(SIGNOFF_ARGS) || status=1; ($(run_own_checks)) && exit $${status:-0}
