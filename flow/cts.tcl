@@ -10,6 +10,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set ::clock_tree_built 0
 read_sdc constraints/func.sdc
 
+# Buffer the inputs that scan stitching joined straight to a register
+source flow/port_buffers.tcl
+
 # Estimate clock wires on M5. The platform's default of 51 ohm/um is more than
 # twice what the trunk and the upper leaf wires see.
 set_wire_rc -clock -layer M5
@@ -30,10 +33,13 @@ set spine_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set entry_gate_master [$db findMaster ICGx4_ASAP7_75t_SL]
 
 # Trunk geometry. The spine runs along the north band, just above the macro
-# row, and each of its levels halves the span of the level above.
+# row, and each of its levels halves the span of the level above. Entry
+# taps hang on the regional gate's own net (level 0). On spine level 1 the
+# table's entry branch set the trim target at 330 ps, and from level 0 the
+# write registers set it at 305 ps (trial runs cts-09 and cts-11).
 set trunk_y 57.0
 set spine_levels 4
-set entry_tap_level 1
+set entry_tap_level 0
 set trunk_cells {}
 set trunk_nets {}
 
@@ -186,11 +192,15 @@ foreach gate $entry_gates {
 }
 
 # Clone each entry gate for every tap slice that holds its registers, and
-# place each copy at the centre of its own registers. An entry's 56 registers
-# are spread over 130 to 240 um of the table, and one gate with a tree below
-# it made them up to 100 ps late. Each copy takes SE from the scan_en leaf of
-# one of its registers, since the original gates share a few leaves.
+# split a slice's registers into groups of at most eight by height. Place
+# each copy at the centre of its own registers. An entry's 56 registers are
+# spread over 130 to 240 um of the table, and one gate with a tree below it
+# made them up to 100 ps late. Copies of up to 24 registers over the strip's
+# height gave 86.7 ps of clock slew at the typical corner (run signoff-01),
+# against 60 ps. Each copy takes SE from the scan_en leaf of one of its
+# registers, since the original gates share a few leaves.
 set slice_width [expr {($core_east - $core_west) / (1 << $spine_levels)}]
+set group_size 8
 set gate_copies {}
 foreach gate $entry_gates {
   regexp {entry\\?\[(\d+)\\?\]} [$gate getName] -> entry
@@ -203,14 +213,23 @@ foreach gate $entry_gates {
     set slice [expr {max(0, min((1 << $spine_levels) - 1, int(($x - $core_west) / $slice_width)))}]
     dict lappend by_slice $slice [list $iterm $x $y]
   }
-  set copy $gate
+  set groups {}
   dict for {slice members} $by_slice {
+    set members [lsort -real -index 2 $members]
+    set count [llength $members]
+    set parts [expr {($count + $group_size - 1) / $group_size}]
+    for {set part 0} {$part < $parts} {incr part} {
+      lappend groups ${slice}_$part [lrange $members [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    }
+  }
+  set copy $gate
+  foreach {group members} $groups {
     if {$copy eq ""} {
-      set copy [odb::dbInst_create $block $entry_gate_master clock_entry_${entry}_gate_$slice]
+      set copy [odb::dbInst_create $block $entry_gate_master clock_entry_${entry}_gate_$group]
       foreach pin {CLK ENA} {
         [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set output [odb::dbNet_create $block clock_entry_${entry}_gate_$slice]
+      set output [odb::dbNet_create $block clock_entry_${entry}_gate_$group]
       $output setSigType CLOCK
       [$copy findITerm GCLK] connect $output
       foreach member $members {
@@ -360,6 +379,8 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   }
   set targets [dict filter $arrivals script {key arrival} {expr {![string match *_macro_tap_* $key]}}]
   set target [tcl::mathfunc::max {*}[dict values $targets]]
+  set latest [lrange [lsort -real -decreasing -stride 2 -index 1 $targets] 0 9]
+  puts "trim pass $pass: latest [join [lmap {key arrival} $latest {format "%s %.1f" [expr {[string match clock_* $key] ? $key : [$key getName]}] $arrival}] {, }]"
   set added 0
   dict for {key arrival} $arrivals {
     set count [expr {int(($target - $arrival) / $trim_step + 0.25)}]
@@ -379,6 +400,73 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   }
   estimate_parasitics -placement
 }
+
+# Delay the mgmt tree so that, in shift mode, its registers clock with the
+# core_clk registers. scan_clk then drives both trees, and the short mgmt tree
+# clocked its registers about 340 ps before the core registers that they feed
+# through the synchronizers (run signoff-01, hold -285.9 ps). scan_clk reaches
+# the core mux some 130 ps after the mgmt mux, over the repeaters from the
+# west edge, so that difference is added to the func means (trial run cts-09).
+# In func the mgmt budgets count from its own mean, so the delay costs nothing.
+proc scan_clock_pin {mux} {
+  foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
+    set net [[odb_inst $mux] findITerm [get_property $pin lib_pin_name]]
+    set net [$net getNet]
+    while {$net ne "NULL"} {
+      if {[llength [$net getBTerms]]} {
+        if {[[lindex [$net getBTerms] 0] getName] eq "scan_clk"} {
+          return $pin
+        }
+        break
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  error "cts: no scan_clk input on [get_full_name $mux]"
+}
+set_input_delay 0 -clock core_clk [get_ports scan_clk]
+set scan_offset [expr {[get_property [scan_clock_pin $root_mux] arrival_max_rise] - \
+  [get_property [scan_clock_pin $mgmt_mux] arrival_max_rise]}]
+puts [format "mgmt delay: scan_clk reaches the core mux %.1f ps after the mgmt mux" $scan_offset]
+
+set delay_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set delay_count 0
+set mgmt_odb_net [$block findNet $mgmt_net]
+lassign [[odb_inst $mgmt_mux] getLocation] mgmt_x mgmt_y
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set core_mean [mean_arrival [get_nets [$root_net getName]]]
+  set mgmt_mean [mean_arrival [get_nets $mgmt_net]]
+  set step [expr {$delay_count ? max(5.0, $delay_step) : 18.0}]
+  set count [expr {int(($core_mean + $scan_offset - $mgmt_mean) / $step + 0.5)}]
+  puts [format "mgmt delay pass %d: core_clk mean %.1f ps, mgmt_clk mean %.1f ps, %d buffers added" \
+    $pass $core_mean $mgmt_mean [expr {max(0, $count)}]]
+  if {$count < 1} {
+    break
+  }
+  set loads [loads_of $mgmt_odb_net]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set input $mgmt_odb_net
+  set before $mgmt_mean
+  for {set index 1} {$index <= $count} {incr index} {
+    incr delay_count
+    set input [add_buffer clock_mgmt_delay_$delay_count $delay_master $input \
+      [expr {$mgmt_x / double($dbu) + 2.0}] [expr {$mgmt_y / double($dbu)}]]
+  }
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+  set mgmt_odb_net $input
+  detailed_placement
+  estimate_parasitics -placement
+  set delay_step [expr {([mean_arrival [get_nets $mgmt_net]] - $before) / $count}]
+}
+puts "mgmt delay: $delay_count buffers after the mgmt mux"
 
 # Legalize the leaf and trim buffers
 detailed_placement
@@ -560,6 +648,25 @@ if {![info exists ::env(ECT_SKIP_REPAIR)] || !$::env(ECT_SKIP_REPAIR)} {
   detailed_placement
 }
 check_placement
+
+# Count the hold buffers by the pin at the end of their string
+set hold_counts {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  set kind other
+  foreach iterm [loads_of [[$inst findITerm Y] getNet]] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match hold* [[$iterm getInst] getName]]} {
+      set kind chain
+    } elseif {$pin in {SI D}} {
+      set kind $pin
+    }
+  }
+  dict incr hold_counts $kind
+}
+puts "hold buffers: [join [lmap {kind count} $hold_counts {format "%s %d" $kind $count}] {, }]"
 
 # Connect the supplies of the new cells
 global_connect

@@ -29,8 +29,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 set trial [expr {[info exists ::env(ECT_STOP_AFTER_GRT)] && $::env(ECT_STOP_AFTER_GRT)}]
 
-# Set the routing layers
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Set the routing layers. Clock nets stay on M4 and above, since routed leaf
+# wires on the resistive lower layers added about 20 ps of insertion to the
+# placement estimate (run route-01).
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Route globally, unless the input is this stage's own global-routed database,
 # in which case detailed routing starts from its guides
@@ -95,7 +97,7 @@ if {[grt::have_routes]} {
   puts "route: repair design"
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 15 -cap_margin 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_design.rpt
 
@@ -185,14 +187,10 @@ if {![grt::have_detailed_route [ord::get_db_block]]} {
   error "route: detailed route wrote no wires"
 }
 report_design_area
-write_db $build/5_2_route.odb
 
-# Write the final database and its views
+# Write the routed database for the ECO stage
 source flow/names.tcl
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells $fillers $build/6_final.v
-write_sdc -no_timestamp $build/6_final.sdc
-set picture_stage 6_final
+write_db $build/5_route.odb
+set picture_stage 5_route
 source flow/picture.tcl
 puts "route: done"

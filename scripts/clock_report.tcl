@@ -17,6 +17,7 @@ set trunk_spread_limit [target TRUNK_SPREAD 30]
 set port_offset_limit [target PORT_OFFSET 35]
 set gated_share_limit [target GATED_SHARE 90]
 set slvt_share_limit [target SLVT_SHARE 32]
+set mgmt_offset_limit [target MGMT_OFFSET 35]
 
 set corners {slow fast}
 set regions {read buffer write control ungated}
@@ -138,6 +139,17 @@ proc measure_mode {mode} {
   walk [get_nets -of_objects $root_output] ungated ""
   puts "clock report: [llength $::sinks] sinks, [llength $::tree_pins] tree pins"
 
+  # Walk the mgmt tree from its mux, delay buffers included
+  set core_sinks $::sinks
+  set ::sinks {}
+  set mgmt_mux [get_cells -of_objects [get_pins -of_objects [get_nets mgmt_clk] -filter "direction == input"] -filter "ref_name =~ AO22*"]
+  set mgmt_output [get_pins -of_objects $mgmt_mux -filter "direction == output"]
+  lappend ::tree_pins $mgmt_output
+  walk [get_nets -of_objects $mgmt_output] mgmt ""
+  set mgmt_sinks $::sinks
+  set ::sinks $core_sinks
+  puts "clock report: [llength $mgmt_sinks] mgmt sinks"
+
   # Read the arrival at every sink
   set result {}
   set registers {}
@@ -160,6 +172,19 @@ proc measure_mode {mode} {
       if {!$macro} {
         dict lappend result register_late,$corner $late
         dict set result by_pin $corner [get_full_name $pin] $late
+      }
+    }
+  }
+
+  # Read the arrival at every mgmt sink
+  set mgmt_clock [expr {$mode eq "func" ? "mgmt_clk" : "scan_clk"}]
+  foreach sink $mgmt_sinks {
+    set times [arrivals [lindex $sink 0] $mgmt_clock]
+    foreach corner $corners {
+      if {[dict exists $times $corner max]} {
+        dict lappend result mgmt_late,$corner [dict get $times $corner max]
+      } else {
+        dict lappend result missing,$corner [get_full_name [lindex $sink 0]]
       }
     }
   }
@@ -343,6 +368,25 @@ foreach mode {func shift} {
     check [expr {[llength $port_registers] > 0 && $worst <= $port_offset_limit}] \
       [format "%s %s: %d port registers within %.1f ps of the mean %.1f ps (worst %s), limit %s" \
         $mode $corner [llength $port_registers] $worst $reference $worst_pin $port_offset_limit]
+  }
+
+  # Mgmt tree against the core registers' mean. In shift, scan_clk drives
+  # both, and the synchronizers between them need the two to clock together.
+  foreach corner $corners {
+    if {![dict exists $result mgmt_late,$corner]} {
+      check 0 "$mode $corner: no clock arrival at any mgmt sink"
+      continue
+    }
+    set values [dict get $result mgmt_late,$corner]
+    set reference [mean [dict get $result register_late,$corner]]
+    set offset [expr {[mean $values] - $reference}]
+    set text [format "%s %s: mgmt tree %d sinks, %.1f to %.1f ps, mean %.1f ps, %+.1f ps from the core_clk registers' mean" \
+      $mode $corner [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] $offset]
+    if {$mode eq "shift"} {
+      check [expr {abs($offset) <= $mgmt_offset_limit}] "$text, limit $mgmt_offset_limit"
+    } else {
+      line "  $text"
+    }
   }
 
   # Clock slew, held to a limit only where the SDC sets one
