@@ -146,22 +146,22 @@ In func mode both reset pins are bounded to their synchronizers by 909 ps with n
 Hand-off views
 ==============
 
-``make gds`` writes the views below to ``build/ect/views/``. It first rebuilds any stage whose inputs have changed, back to synthesis, then runs the final stage and the parasitics and timing stage once for each corner, each in an OpenROAD session of its own.
+``make gds`` writes the views below to ``build/ect/views/``. It first rebuilds any stage whose inputs have changed, back to synthesis. The final stage then writes the layout views, and the parasitics and timing stage runs once for each corner. Each of these runs in an OpenROAD session of its own.
 
-====================================  ================================================================
-File                                  Contents
-====================================  ================================================================
-``ect.gds``                           Layout streamed from the routed DEF with the kit's cell GDS
-``ect.lef``                           Abstract with the pins and obstructions on M1 to M7
-``ect_slow.lib``, ``ect_fast.lib``    Timing models at SS and FF (libraries ``ect_slow``, ``ect_fast``)
-``ect_slow.spef``, ``ect_fast.spef``  Extracted parasitics
-``ect.v``                             Routed netlist without filler cells
-``ect.sdc``                           Func constraints as written from the routed database
-====================================  ================================================================
+==============================================  ===========================================================================
+File                                            Contents
+==============================================  ===========================================================================
+``ect.gds``                                     Layout streamed from the routed DEF with the kit's cell GDS
+``ect.lef``                                     Abstract with the outline, the pins and the obstructions
+``ect.v``                                       Routed netlist without the physical-only cells
+``ect_physical.v``                              Routed netlist with every cell and its supply connections
+``ect_slow.lib``, ``ect_fast.lib``              Func-mode timing models at SS and FF (libraries ``ect_slow``, ``ect_fast``)
+``ect_slow.spef``, ``ect_fast.spef``            Extracted parasitics
+``ect_func_slow.sdc``, ``ect_func_fast.sdc``    Func constraints at SS and FF, as sign-off reads them
+``ect_shift_slow.sdc``, ``ect_shift_fast.sdc``  Shift constraints at SS and FF
+==============================================  ===========================================================================
 
-Each Liberty file is written in a session that loads only its corner, because with both corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top level. It is written from ``constraints/func.sdc`` with ``set_driving_cell`` removed, because ``write_timing_model`` counts the clock port's driver into every arc, and with the source latency set to 0. No shift-mode model or SDC is written.
-
-Note that the kit's extraction rules hold one RC model. Both SPEF files therefore carry the same parasitics, and the corners differ only in the cell Liberty. Because the macros' Liberty is typical only and is derated by 10%, both timing models are estimates. The macros ship no GDS and stay empty cells in ``ect.gds``.
+The kit ships no layout for the buffer macros (``fakeregfile_128x64``) or the log macro (``fakeram7_256x32``), so both are empty cells in ``ect.gds``. The GDS places them by name but defines no cell for them, and you must merge their layout at the top level. The physical-only cells are the masters without a signal pin, which are the fillers, decaps, taps and end caps.
 
 ============  ==============================================================================
 Target        What it builds
@@ -170,6 +170,61 @@ make route    routed database, DEF, netlist and SDC in ``build/ect/``
 make gds      the views above
 make signoff  every stage, the whole sign-off run, and the project's own checks
 ============  ==============================================================================
+
+Abstract
+--------
+
+``ect.lef`` holds the die outline, every signal pin on the edge and layer where the floorplan placed it (section Pins), and the ``VDD`` and ``VSS`` straps on M7 as supply pins. Each of M1 to M7 carries one obstruction over the whole outline, and so does each implant layer that the cells use. The signal pins lie under the obstruction of their own layer, as in the kit's macro abstracts, and the top level reaches them from outside the outline.
+
+``write_abstract_lef`` draws each obstruction over the bounding box of the block's shapes. On the east edge, where there are no pins, that box stops at the core and leaves the 1.08 um margin open. The final stage therefore redraws every obstruction as the die outline.
+
+Timing models
+-------------
+
+Each Liberty file is written in a session that loads only its corner, because with both corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top level. It is written from ``constraints/func.sdc`` with ``set_driving_cell`` removed, because ``write_timing_model`` counts the clock port's driver into every arc. The clocks are propagated and their source latency is set to 0. ``write_timing_model`` lists ``VDD`` and ``VSS`` as signal inputs, so the stage rewrites them as ``pg_pin`` groups with a ``voltage_map``. No shift-mode model is written.
+
+Note that the kit's extraction rules hold one RC model. Both SPEF files therefore carry the same parasitics, and the corners differ only in the cell Liberty.
+
+The macros' Liberty is typical only, and the constraints derate it by 10%. Every arc of a model that rests on it is an estimate. These are the arcs of any port whose path starts or ends at a macro pin. The timing stage counts such ports in its log, on the line that ends in ``ports time against a macro``. On the current routed layout the count is 0 at both corners, because every port meets a register before it reaches a macro.
+
+Constraints
+-----------
+
+The SDC files stand alone, so you can read them without the sign-off tool. Each is written by ``write_sdc`` in a session that reads ``constraints/func.sdc`` or ``constraints/shift.sdc`` as sign-off does, with one corner's Liberty, the extracted parasitics and ``::clock_tree_built`` set, so the clocks are propagated. The budget reference from ``at_mean_arrival`` is written out as a ``-reference_pin`` on the clock pin of the register nearest the mean arrival at that corner. This register can differ between corners, so each corner has its own file. Use the file of the corner that you are timing. Times are in ps and capacitances in fF, the units of the kit's Liberty, so read a cell library of the kit before the SDC.
+
+Note that OpenSTA passes no clock edge through a clock gate whose SE is held high. The gated flops therefore have no ``scan_clk`` arrival in the shift session and are left out of the mean, while sign-off times them. The shift files can count the budgets from another register than sign-off does. The func files name the same register as sign-off.
+
+Rebuilding the views
+--------------------
+
+To rebuild only the views from a routed database, run these commands from the project root with ``ECT_BUILD`` set to the build folder that holds ``6_final.odb`` and the DEF, netlist and SDC of the routing stage:
+
+.. code-block:: bash
+
+   ECT_THREADS=3 openroad -exit -no_init flow/final.tcl
+   ECT_THREADS=3 ECT_CORNER=slow openroad -exit -no_init flow/corner_views.tcl
+   ECT_THREADS=3 ECT_CORNER=fast openroad -exit -no_init flow/corner_views.tcl
+   python3 scripts/check_views.py --views $ECT_BUILD/views
+
+Each corner session starts two more sessions, one for each mode's constraints. With three threads the final stage takes about a minute and each corner about 8 minutes.
+
+The DEF must be a file in the build folder and not a link, because KLayout looks for the LEFs relative to the DEF's real folder. Without them it drops the routing vias with only a warning, so the final stage stops on that warning.
+
+Checking the views
+------------------
+
+``scripts/check_views.py`` reads the views back and compares them with the ports of ``rtl/ect.sv``, with every bus expanded to its bits. The RTL is the reference because the scan ports are declared there too. The check reports its progress, and it fails with a message for a missing or empty view, a line that it can't read, or any of the following:
+
+* a port that is missing from the LEF, either Liberty file or either netlist, or that has another direction there,
+* a pin that is not in the RTL, apart from ``VDD`` and ``VSS``, which must be supply pins on M7 in the LEF, ``pg_pin`` groups in the Liberty and ports of ``ect_physical.v`` alone,
+* a pin that is not on the edge and layers that section Pins gives it,
+* ``core_clk`` more than 1.0 um from the middle of the north edge, which is the span that the floorplan keeps for ``core_clk`` and ``core_rst_n`` on either side of the middle,
+* an obstruction on M1 to M7 that does not cover the outline,
+* a filler, decap or tap in ``ect.v``, or none in ``ect_physical.v``,
+* an SDC that sources another file, lacks its mode's clocks or their propagation, or does not hold ``scan_mode`` at the mode's value,
+* a SPEF without its header, a GDS cut short, a GDS cell that is placed but not defined (apart from the macros), or a macro that has layout.
+
+To see the check fail, add ``--break``. It then checks a copy of the views in which the LEF has ``mc_rd_valid`` as an output, has no ``reg_err`` and has ``core_clk`` 5 um west, and the slow Liberty has ``reg_ack`` as an input.
 
 Not signed off
 ==============
