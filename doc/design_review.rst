@@ -165,3 +165,48 @@ Bench runs are the testbench's ``+test=`` runs. The tested build is ``DECODERS``
      - serious
      - The control gate is held open while the synchronized mgmt reset is asserted in the core domain.
      - ``test=resets`` (mgmt reset after odd and even access counts)
+
+Clock tree change after the first routed layout
+===============================================
+
+Rows C1 to C6 come from checking the clock tree change that followed run route-01 against the requirements and the plan, with the logs of runs cts-09 to cts-11, the first full clock stage of the change (run cts-13) with its clock report, and the kit's Liberty, all before routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The clock stage sizes the mgmt delay chain from the arrival of ``scan_clk`` at the two mux inputs, timed as data in func at SS. In run cts-13 that gave 96.8 ps and 19 stages, but the clock report's means differ by 130.5 ps between the modes (131.0 ps in run cts-09). In shift the mgmt registers therefore arrive 32.1 ps before the ``core_clk`` registers' mean at SS and 48.4 ps before it at FF. The extra 16 ps at FF comes from the chain itself, because a ``BUFx4f_ASAP7_75t_SL`` keeps about 0.63 of its SS delay at FF while the trunk with the ``scan_clk`` repeaters keeps about 0.68. With 5% OCV on two branches that share almost nothing and 10 ps of uncertainty, the hold check from ``u_reg_port.req_toggle`` to ``u_regs.u_request_sync.first`` is estimated to miss by 30 to 50 ps at FF, and routing lengthens the trunk but not the chain. No flow stage repairs hold in shift, because the clock, routing and ECO stages read only the func constraints.
+     - serious
+     - Size the chain from the shift-mode sink means at both corners, as the clock report reads them. With the figures above, three more stages give about +13 ps at SS and -20 ps at FF before routing. Then repair hold with the shift constraints at FF in a session of its own. Hold buffers on these paths cost nothing in func, where the crossing is bounded by 909 ps without clock latency. The alternative for these endpoints is a hold exception in shift, with the reason that the synchronizer first stages are overwritten while both resets are held for at least 44 ``core_clk`` cycles after every change of ``scan_mode``.
+     - ``scripts/clock_report.tcl`` mgmt offset check in shift, which misses at FF in run cts-13 (48.4 ps against 35 ps). Sign-off's slack check (hold in shift at SS and FF) on the routed database.
+   * - C2
+     - The change lowers the trim target, but the limit holds for the latest sink after routing. Run cts-13 measures 328.2 ps at SS with placement parasitics. In run route-01, routing added 22.6 ps to the latest sink over the estimate of run cts-07 (370.6 against 348.0 ps), and the same growth gives about 351 ps against 350 ps. Clock routing on M4 to M7 is meant to reduce that growth, but no routed run shows it yet.
+     - serious
+     - Measure the routed insertion at SS before more work builds on this tree. The buffer gate's net (C3) is the first place to win margin back.
+     - ``scripts/clock_report.tcl`` insertion check on the routed database, the ``clock_insertion`` row of ``signoff/pending``
+   * - C3
+     - With the entry taps on level 0, the buffer region's ``ICGx8DC_ASAP7_75t_SL`` drives its two level-1 spine buffers and eleven entry-tap buffers (``BUFx12f``, 2.34 fF each) along about 220 um of trunk, about twice its earlier load. Run cts-13 has the worst slew in the tree at ``clock_buffer_entry_tap_13/A``, 227.2 ps at SS, against 95.4 ps in run cts-09 and 133.4 ps after routing in run route-01. That is 71% of the 320 ps Liberty limit before routing, on the net that clocks 58% of the ``core_clk`` flops. The slower gate output also delays the buffer region's own register taps, which set the trim target in the first pass of run cts-13 (310.1 to 314.7 ps).
+     - serious
+     - Split the load. A second ``ICGx8DC`` on the same enable, clock and SE, beside the first on the trunk row, can drive the entry taps, and the region keeps one enable as the entry gate copies do. A ``set_max_transition -clock_path`` in the SDC would then hold every tree pin to a limit, which make signoff must measure at each corner and mode.
+     - Open. ``scripts/clock_report.tcl`` prints the worst tree slew but holds it to no limit. Sign-off's electrical check holds the 320 ps Liberty limit after routing.
+   * - C4
+     - The entry taps now skip the level-1 spine buffer, which carried 52 to 57 ps in run cts-11, so every entry gate copy is early and gets its own series trims. Run cts-13 placed 5,074 trims for 1,355 copies (3,926 in run cts-09 and 2,659 in run cts-05), about 590 um^2 of cells. Most of them sit ahead of the entry gates' clock pins and toggle whenever the buffer gate is open. From the TT Liberty each takes about 1.8 fJ a cycle with one ``BUFx4f`` load, which comes to about 10 mW at 1.1 GHz, or 8% of the 119.7 mW of run signoff-01. Trims and the long gate net also scale differently from the spine between corners. At FF the table registers below the central entry taps arrive as early as 188.5 ps against a mean of 206.5 ps, and the buffer region's spread at FF rose from 24.2 ps (run cts-09) to 40.1 ps.
+     - minor
+     - Put the lag that every copy below one entry tap shares into one trim chain ahead of that tap, and trim each copy only for the rest. The delay of the skipped spine buffer is common to every copy, so up to three trims per copy can go. This saves cells and power but leaves the FF spread, which comes from replacing a spine stage with buffer delay.
+     - Open for the trim count and power. ``scripts/clock_report.tcl`` skew check (40.1 ps against 80 ps in run cts-13) and sign-off's hold check at FF cover the spread.
+   * - C5
+     - Run route-01 reached zero global-route overflow only in the 29th of its 30 congestion rounds, with the column over ``ram[3]`` the fullest, and the routing stage stops on any overflow. The buffer macros block M1 to M4, so a clock wire over them now has only M5 to M7, and M6 already carries every east-west wire across them. The new range moves every clock leaf wire and the short nets of about 5,000 trims and 1,355 gate copies off M2 and M3, mostly in the table's channels. It still does not keep the trunk on M6 and M7 as the plan places it, and the ``clock_trunk`` rule widens only M6 and M7. The ECO stage sets the clock range back to M2 to M7 for the nets that it reroutes.
+     - minor
+     - Compare the global-route overflow and the rounds it needs with run route-01 before the detailed route. Give the trunk nets M6 and M7 only, and use the routing stage's clock range in the ECO stage too.
+     - The routing stage's overflow stop. Open for the trunk layers and the ECO stage.
+   * - C6
+     - The documents still describe the tree before the change. *Clock trunk* hangs the entry taps on the first spine level, counts 1,025 copies of 1 to 22 registers and has no mgmt delay chain. *Specification*, section Scan, keeps each chain within one region, while the control and ungated flops now share chains. *Integration* calls the ``mgmt_clk`` tree an ordinary one, while the chain puts its registers 411.0 ps after ``mgmt_clk`` at SS, 98.4 ps after the core mean, and the block's timing models carry that into every ``reg_*`` arc.
+     - minor
+     - Update the three documents with the level-0 entry taps, copies of at most eight registers, the chain and how its length is chosen, the shared control and ungated chains, and the ``mgmt_clk`` and ``scan_clk`` insertion.
+     - Open

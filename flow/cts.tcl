@@ -129,7 +129,11 @@ proc build_spine {region head_net} {
     if {![dict exists $taps $name]} {
       set x [expr {$::core_west + ($index + 0.5) * $tap_width}]
       if {[string match *_entry_tap_* $name]} {
-        set parent [lindex [list [list $head_net] {*}$levels] $::entry_tap_level [expr {$index >> ($::spine_levels - $::entry_tap_level)}]]
+        if {[dict exists $::entry_heads $region]} {
+          set parent [dict get $::entry_heads $region]
+        } else {
+          set parent [lindex [list [list $head_net] {*}$levels] $::entry_tap_level [expr {$index >> ($::spine_levels - $::entry_tap_level)}]]
+        }
       } else {
         set parent [lindex $parents [expr {$index / 2}]]
       }
@@ -277,6 +281,21 @@ dict for {region gate} $gates {
   place_at $gate [expr {$root_x + [dict get $offsets $region]}] $trunk_y
   lappend trunk_cells $gate
 }
+
+# Give the table's entry taps a twin of the buffer gate, so that the gate
+# that drives the buffer region's spine carries only its two halves
+set buffer_gate [dict get $gates buffer]
+set entry_gate_twin [odb::dbInst_create $block $gate_master u_gate_buffer.entry_icg]
+foreach pin {CLK ENA SE} {
+  [$entry_gate_twin findITerm $pin] connect [[$buffer_gate findITerm $pin] getNet]
+}
+set entry_head [odb::dbNet_create $block clock_buffer_entry_gate]
+$entry_head setSigType CLOCK
+[$entry_gate_twin findITerm GCLK] connect $entry_head
+place_at $entry_gate_twin [expr {$root_x - 1.5}] $trunk_y
+lappend trunk_cells $entry_gate_twin
+lappend trunk_nets $entry_head
+set entry_heads [dict create buffer $entry_head]
 
 # Build the five spines
 set tap_nets {}
