@@ -113,8 +113,8 @@ CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/port_buffers.tcl flow/picture.t
 	constraints/func.sdc
 ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
 	flow/route_picture.py constraints/func.sdc
-ECO_INPUTS := flow/eco.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
-	constraints/func.sdc constraints/shift.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl scripts/clock_report.tcl flow/corners.tcl flow/names.tcl \
+	flow/picture.tcl flow/picture.py constraints/func.sdc constraints/shift.sdc
 VIEW_INPUTS := flow/final.tcl flow/corner_views.tcl flow/route_picture.py constraints/func.sdc \
 	constraints/shift.sdc scripts/check_views.py
 
@@ -146,8 +146,12 @@ $(BUILD)/5_route.odb: $(BUILD)/route.inputs | $(BUILD)/4_cts.odb
 $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 	+@$(call write_inputs,$(ECO_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.odb)
 
+# Repair hold in shift first and then func, each in a session with its own
+# constraints, since one OpenSTA session holds one mode. The func pass routes
+# the block again in detail.
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
-	$(STAGE_ENV) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco.log
+	$(STAGE_ENV) ECT_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift.log
+	$(STAGE_ENV) ECT_ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func.log
 
 $(BUILD)/views.inputs: $(BUILD)/eco.inputs FORCE
 	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.gds)
