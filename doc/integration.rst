@@ -7,21 +7,21 @@ The translator ``ect`` is one flat ASAP7 block in an east-west strip. The memory
 Outline
 =======
 
-The floorplan script sizes the core from the synthesized cell area at 50% utilization and an aspect of 5:1, and leaves four rows (1.08 um) on each side for the pins. The figures below were read from the floorplan database that ``make floorplan`` wrote.
+The outline was fixed at RTL freeze, and later changes to the netlist raise the utilization instead of moving it. *Specification*, section Floorplan, derives it. The core leaves four rows (1.08 um) on each side for the pins and starts at (1.08, 1.08) um.
 
-======  ==========  ===========  ==============
+======  ==========  ===========  ===========
 Part    Width (um)  Height (um)  Area (um^2)
-======  ==========  ===========  ==============
-Die     353.16      72.90        25,745
-Core    351.00      70.74        24,830
-======  ==========  ===========  ==============
+======  ==========  ===========  ===========
+Die     353.376     72.900       25,761.1
+Core    351.216     70.740       24,845.0
+======  ==========  ===========  ===========
 
-The core starts at (1.08, 1.08) um. West of the nine macro slices of 37.44 um, a 14 um column holds the log macro.
+West of the nine macro slices of 37.47 um, a 14 um column holds the log macro.
 
 Pins
 ====
 
-The signal pins lie on the die edge, 0.192 um deep, and the layers alternate from one pin to the next. Pins are placed by slice. Each data bit sits above the buffer macro of its host word, and the check bits and control pins sit over the check slice in the middle.
+The signal pins lie on the die edge, 0.192 um deep, and the layers alternate from one pin to the next. Pins are placed by slice. Each data bit sits above the buffer macro of its host word, and the check bits and control pins sit over the check slice in the middle. The positions below were read from the floorplan database of run place-04.
 
 =====  =====  ==============================================================  ======
 Edge   Pins   Groups                                                          Layers
@@ -32,29 +32,20 @@ West   121    ``reg_*`` (84), ``mgmt_clk``, ``mgmt_rst_n``, ``scan_*`` (35)   M4
 East   0
 =====  =====  ==============================================================  ======
 
-``core_clk`` (x = 176.08 um) and ``core_rst_n`` (x = 177.08 um) are both on M5 at the centre of the north edge, with the check-symbol bits and the controller's control pins on either side. On the west edge the log macro splits the pins. ``mgmt_clk``, ``mgmt_rst_n`` and the register request pins are above it (y = 59.5 to 70.8 um). The register reply pins and the scan pins are below it (y = 2.1 to 13.5 um).
+``core_clk`` (x = 176.17 um) and ``core_rst_n`` (x = 177.18 um) are both on M5 at the centre of the north edge, with the check-symbol bits and the controller's control pins on either side. On the west edge the log macro splits the pins. ``mgmt_clk``, ``mgmt_rst_n`` and the register request pins are above it (y = 59.6 to 70.7 um). The register reply pins and the scan pins are below it (y = 2.2 to 13.4 um).
 
-Clocks
-======
+Each input pin that the block reads drives a single cell input. Placement puts a ``BUFx2_ASAP7_75t_R`` at the pin of every data input that reaches anything but a buffer or an inverter, and the clock stage does the same for the scan inputs that scan stitching joined straight to a flop. Hold repair therefore has a cell to work with between each pin and its register. The clock inputs are not buffered at the pin. ``core_clk`` and ``mgmt_clk`` each drive one input of their root mux (an AO22 cell), and ``scan_clk`` drives a repeater. In the database of run cts-14, 1,219 inputs have a port buffer, and the 33 register port inputs that the specification leaves unread drive nothing.
 
-============  ======  ========================  ==============================
-Clock         Period  Setup / hold uncertainty  Pin
-============  ======  ========================  ==============================
-``core_clk``  909 ps  30 / 10 ps                north edge, centre
-``mgmt_clk``  10 ns   300 / 10 ps               west edge, above the log macro
-``scan_clk``  10 ns   300 / 10 ps               west edge, below the log macro
-============  ======  ========================  ==============================
+Clocks and modes
+================
 
-``core_clk`` passes a root mux and a root buffer to four regional clock gates and an ungated branch, and each of these drives a balanced spine of buffers along the strip. The insertion delay to every flop and macro clock pin must stay within 350 ps at the slow corner to match the neighbours that share ``core_clk``. Run cts-05 estimated it before routing, with placement parasitics, at 349.9 ps at the slow corner and 234.7 ps at the fast corner. The mean arrival at the slow corner was 335.0 ps. *Clock trunk*, section Measured, gives the figures per region.
-
-On the first routed layout (run route-01), with extracted parasitics, the insertion delay is 370.6 ps at the slow corner and 257.0 ps at the fast corner, with a mean of 338.6 ps and 225.9 ps. This is over the 350 ps target and is listed open. The README's table of targets and results gives the latest figures.
-
-``mgmt_clk`` is asynchronous to ``core_clk``. It passes a separate root mux at the west edge to an ordinary tree for the 63 flops of the register port, and it has no latency target. The two domains meet only at the register handshake and at the reset synchronizers.
-
-``scan_clk`` is used in shift mode only. Both root muxes select it, and from there it takes the ``core_clk`` and ``mgmt_clk`` trees. Run cts-05 estimated its latest arrival at the ``core_clk`` tree's flops at 531.6 ps (slow) and 373.4 ps (fast), with no limit set.
-
-Modes
-=====
+============  ======  ========================  ==============================  =====
+Clock         Period  Setup / hold uncertainty  Pin                             Mode
+============  ======  ========================  ==============================  =====
+``core_clk``  909 ps  30 / 10 ps                north edge, centre              func
+``mgmt_clk``  10 ns   300 / 10 ps               west edge, above the log macro  func
+``scan_clk``  10 ns   300 / 10 ps               west edge, below the log macro  shift
+============  ======  ========================  ==============================  =====
 
 =========  ==============  ============  =======================================================
 Mode       ``scan_mode``   ``scan_en``   Effect
@@ -67,12 +58,43 @@ shift      1               1             Both root muxes pass ``scan_clk``. Rese
                                          scan flops take SI.
 =========  ==============  ============  =======================================================
 
-The other two combinations are neither constrained nor timed. You must treat ``scan_mode`` as static. Change it only while both resets are asserted, hold both for their minimum length afterwards, and release them in func mode. This is needed because the root muxes switch between running clocks and the shifted state is not a valid functional state.
+The other two combinations are neither constrained nor timed. You must treat ``scan_mode`` as static and change it only under both resets (section Test mode), because the root muxes switch between running clocks and the shifted state is not a valid functional state.
+
+In func, ``core_clk`` passes a root mux and a root buffer to four regional clock gates and an ungated branch, and each of these drives a balanced spine of buffers along the strip. The insertion delay to each flop and macro clock pin must stay within 350 ps at the slow corner, to match the neighbours that share ``core_clk``. The latency to give those neighbours will be taken from the final routed run and given in *Clock trunk*, section Latency for the neighbours, which holds the placement estimate until then.
+
+``mgmt_clk`` is asynchronous to ``core_clk``. It passes its own mux at the west end and a chain of delay buffers to a small tree for the 63 flops of the register port. The two domains meet only at the register handshake and at the reset synchronizers, and the constraints bound those crossings by one ``core_clk`` period without clock latency. The ``reg_*`` budgets count from the mgmt tree's own mean arrival, so the chain costs no slack in func. Note that the timing models carry the whole mgmt tree, chain included, into every ``reg_*`` arc.
+
+In shift, ``scan_clk`` drives both trees from the west edge, and the handshake's synchronizers then cross between the two trees on one clock. The delay chain is there to bring the mgmt registers to the ``core_clk`` registers' mean in this mode. *Clock trunk*, section The mgmt_clk tree, describes how its length is set. ``scan_clk`` has no latency limit, since it runs at 100 MHz.
+
+.. list-table:: Mean clock arrival at the flops, run cts-14, placement parasitics (ps)
+   :header-rows: 1
+   :widths: 15 20 35 15 15
+
+   * - Mode
+     - Clock
+     - Tree
+     - Slow
+     - Fast
+   * - func
+     - ``mgmt_clk``
+     - mgmt, with the delay chain
+     - 397.6
+     - 241.1
+   * - shift
+     - ``scan_clk``
+     - ``core_clk`` tree
+     - 474.1
+     - 318.8
+   * - shift
+     - ``scan_clk``
+     - mgmt, with the delay chain
+     - 438.1
+     - 271.2
 
 Resets
 ======
 
-Both resets are active low and assert asynchronously into a reset synchronizer in their domain. You can therefore drive them from any source. The other control flops take the synchronizer output as a synchronous reset.
+Both resets are active low and assert asynchronously into a reset synchronizer in their domain, so you can drive them from any source. The other control flops take the synchronizer output as a synchronous reset.
 
 ==============  ==============  ===========================================================
 Reset           Minimum length  Domain leaves reset
@@ -81,30 +103,41 @@ Reset           Minimum length  Domain leaves reset
 ``mgmt_rst_n``  40 ns           at the second or third ``mgmt_clk`` edge after the pin rises
 ==============  ==============  ===========================================================
 
-The minimum of 40 ns is four ``mgmt_clk`` periods or 44 ``core_clk`` cycles. While the core domain is in reset, the block drives ``mc_rd_credit``, ``d2d_wr_credit``, ``d2d_rd_valid`` and ``mc_wr_valid`` low and ignores every notice, valid and credit. Lines in flight are lost. The controller and the adapter must reset their credit state with ``core_rst_n`` and drive no notice, valid or credit that the block would sample before the fourth ``core_clk`` edge after ``core_rst_n`` rises. A ``mgmt_rst_n`` alone leaves the register port idle with ``reg_ack`` low, and the host must lower ``reg_req`` while it is asserted. See *Specification*, section Resets, and *Interface*, section Resets at the ports.
+The minimum of 40 ns is four ``mgmt_clk`` periods or 44 ``core_clk`` cycles. You can release the two resets in either order. While the management side sees the core reset, it answers each access, and one pending when the reset began, with ``reg_err``.
 
-Scan
-====
+While the core domain is in reset, the block drives ``mc_rd_credit``, ``d2d_wr_credit``, ``d2d_rd_valid`` and ``mc_wr_valid`` low and ignores every notice, valid and credit. Lines in flight are lost. The controller and the adapter must reset their credit state with ``core_rst_n`` and drive no notice, valid or credit that the block would sample before the fourth ``core_clk`` edge after ``core_rst_n`` rises. A ``mgmt_rst_n`` alone leaves the register port idle with ``reg_ack`` low, and the host must lower ``reg_req`` while it is asserted. See *Specification*, section Resets, and *Interface*, section Resets at the ports.
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. They are stitched by location after placement (``make scan``), each within one clock region, and the synchronizer flops stay out of them. ASAP7's scan flop has only an inverted output, so each flop passes its bit on inverted. The order of the flops in each chain is written to ``build/ect/scan_chains.txt``, which is not among the hand-off views.
+Test mode
+=========
 
-=========  ===================================  =====================
-Chain      Region                               Flops per chain
-=========  ===================================  =====================
-0          register port (``mgmt_clk``)         59
-1          control                              287
-2          ungated                              118
-3 and 4    read                                 945
-5 to 12    buffer                               910
-13 to 15   write                                1,023, 1,024, 1,024
-=========  ===================================  =====================
+Shift mode loads and unloads 16 scan chains on ``scan_clk``. You enter and leave it under both resets, in the order that the project's scan shift simulation of the final netlist uses:
 
-The lengths come from the scan step of run cts-05, 12,705 flops in all, and they follow the placement. *Specification*, section Scan, limits a chain to 1,000 flops.
+#. Assert ``core_rst_n`` and ``mgmt_rst_n``.
+#. Set ``scan_mode`` and ``scan_en`` to 1.
+#. Hold both resets for at least 40 ns, then start ``scan_clk``.
+#. Shift every chain at once from ``scan_in[i]`` to ``scan_out[i]``.
+#. Stop ``scan_clk``, and set ``scan_en`` and ``scan_mode`` to 0 with both resets still asserted.
+#. Hold both resets for at least 40 ns with ``core_clk`` and ``mgmt_clk`` running, then release them.
+
+A bit reaches ``scan_out[i]`` after as many ``scan_clk`` cycles as chain i has flops, 945 for the longest chains. ASAP7's scan flop has only an inverted output, so each flop passes its bit on inverted, and a chain of odd length delivers it inverted.
+
+==========  ==========================================  ============
+Chains      Flops                                       Per chain
+==========  ==========================================  ============
+0           register port (``mgmt_clk``)                59
+1           control and ungated (``core_clk``)          405
+2 and 3     read                                        945
+4 to 11     buffer                                      910
+12          write                                       767
+13 to 15    write                                       768
+==========  ==========================================  ============
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the scan stage of run place-04, 12,705 flops in all. The chains are stitched by location after placement, and the clock stage then changes the order within each chain so that the flops of one leaf clock net follow each other, without changing a chain's length or ports. The first stages of the two-flop synchronizers and the flops of the reset synchronizers are plain flops and stay out of the chains. The order of the flops in each chain is written to ``build/ect/scan_chains.txt``, which is not among the hand-off views.
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. The supply pins are the 33 ``VDD`` and 33 ``VSS`` straps on M7, which run north to south over the full core height inside the outline. You connect the top-level grid to them with vias from M8.
+The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain. The supply pins are the 33 ``VDD`` and 33 ``VSS`` straps on M7, which run north to south over the full core height inside the outline (run place-04). You connect the top-level grid to them with vias from M8.
 
 =====  ==========  =================================  ==========  ==========  ===================
 Layer  Direction   Use                                Width (um)  Pitch (um)  Spacing (um)
@@ -121,27 +154,30 @@ The pitch is that of a ``VDD`` and ``VSS`` pair, and the spacing lies between th
 Routing layers
 ==============
 
-Signals route on M2 to M7, and M1 carries only the rails and cell pins. The clock spines carry a non-default rule of twice the width and spacing on M6 and M7. Nothing in the block is drawn above M7. The abstract covers M1 to M7 with obstructions over the whole outline, so the top level may route over the block on M8 and M9 only.
+Signals route on M2 to M7, and M1 carries only the rails and cell pins. The routing stage keeps clock nets on M4 to M7, and the clock trunk nets carry a non-default rule of twice the width and spacing on M6 and M7. Nothing in the block is drawn above M7. The abstract covers M1 to M7 with obstructions over the whole outline, so the top level may route over the block on M8 and M9 only.
 
 Port timing
 ===========
 
 Budgets are the delays outside the block, measured from the mean clock arrival at the block's registers, with a minimum of 0. Inputs are driven by BUFx4_ASAP7_75t_R.
 
-==============  =====  ============  ===========  ============  =================
-Ports           Mode   Clock         Input delay  Output delay  Load
-==============  =====  ============  ===========  ============  =================
-``mc_*``        func   ``core_clk``  400 ps       400 ps        4 fF
-``d2d_*``       func   ``core_clk``  480 ps       480 ps        10 fF
-``reg_*``       func   ``mgmt_clk``  4.5 ns       4.5 ns        4 fF
-every port      shift  ``scan_clk``  3 ns         3 ns          4 fF, ``d2d_*`` 10 fF
-==============  =====  ============  ===========  ============  =================
+================================================  =====  ============  ===========  ============  =============================
+Ports                                             Mode   Clock         Input delay  Output delay  Load
+================================================  =====  ============  ===========  ============  =============================
+``mc_*``                                          func   ``core_clk``  400 ps       400 ps        4 fF
+``d2d_*``                                         func   ``core_clk``  480 ps       480 ps        10 fF
+``reg_*``                                         func   ``mgmt_clk``  4.5 ns       4.5 ns        4 fF
+``scan_in``, ``scan_out``                         func   ``core_clk``  400 ps       400 ps        4 fF
+all but ``scan_clk``, ``scan_mode``, ``scan_en``  shift  ``scan_clk``  3 ns         3 ns          4 fF, ``d2d_*`` outputs 10 fF
+================================================  =====  ============  ===========  ============  =============================
+
+The scan ports carry nothing in func, because ``scan_en`` holds all flops on D. They get the controller's budget only so that no port is left without one, and the ports of the register port's chain then time as crossings under the bounds below.
 
 The constraints take the reference from the sign-off tool's ``at_mean_arrival`` procedure, which picks the clock pin of the register closest to the mean arrival once the tree is built. You therefore need the sign-off tool installed to read ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 
-The budgets hold only while the port registers are clocked close to the mean. A register reached from an ``mc_*`` or ``d2d_*`` input, or reaching such an output, must be clocked within 35 ps of the mean arrival. Run cts-05 estimated the worst of 2,412 port registers at 14.6 ps (slow) and 15.6 ps (fast) from the mean.
+The budgets hold only while the port registers are clocked close to the mean. A register reached from an ``mc_*`` or ``d2d_*`` input, or reaching such an output, must be clocked within 35 ps of the mean arrival. *Clock trunk*, section Figures before routing, gives the estimate of run cts-14.
 
-In func mode both reset pins are bounded to their synchronizers by 909 ps with no hold check, and the register handshake by 909 ps in each direction. In shift mode the resets are timed as data against ``scan_clk``.
+In func both reset pins are bounded to their synchronizers by 909 ps with no hold check, and the register handshake by 909 ps in each direction, all without clock latency. In shift the resets and the ``core_clk`` and ``mgmt_clk`` pins are timed as data against ``scan_clk``, since the bypassed synchronizers pass the resets straight to the flops.
 
 Hand-off views
 ==============
@@ -226,7 +262,11 @@ Checking the views
 
 To see the check fail, add ``--break``. It then checks a copy of the views in which the LEF has ``mc_rd_valid`` as an output, has no ``reg_err`` and has ``core_clk`` 5 um west, and the slow Liberty has ``reg_ack`` as an input.
 
-Not signed off
-==============
+Open items
+==========
 
-The block is not signed off. The views of run route-01 were written, but its timing is open, so they are not a release. The table of the README, section Targets and results, gives each target with its latest figure and run. The open sign-off items, each with its reason, are listed in ``signoff/pending``. They include routed timing in both modes, slew, the insertion delay and the scan chain length.
+* The block is not signed off. The sign-off configuration lists each open item with its figure in ``signoff/pending``.
+* The views of run route-01 come from an earlier clock tree, with the entry taps on spine level 1, and from an outline that the floorplan derived before it was fixed. They do not match this document, and the final routed run will replace them.
+* No routed figure exists yet for the current tree. The ``core_clk`` latency for the neighbours, the insertion delay and the skew will come from the final routed run. Run cts-14 puts the latest sink 30.2 ps inside the 350 ps limit with placement parasitics, and routing added 22.6 ps to the latest sink of the earlier tree (run route-01).
+* In shift the mgmt registers arrive more than 35 ps before the ``core_clk`` registers' mean at both corners (run cts-14), and no flow stage repairs hold in shift. The script that trims the delay chain on the routed database is not yet part of the ECO stage.
+* The constraints set no clock slew limit. Only sign-off's electrical and clock-pin checks hold the tree's slew.

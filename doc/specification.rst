@@ -400,7 +400,9 @@ Clock structure
 
 ``core_clk`` enters at the centre of the north edge. A root mux (``ect_clock_mux``, an AO22 cell because ASAP7 has no clock mux) and a root buffer feed four regional gates (``ect_clock_gate``, one ICG each for read, buffer, write and control) and a small ungated branch. The ungated branch clocks ``ect_flow_control``, the reset synchronizers and the enable registers. ``mgmt_clk`` passes through its own root mux to ``ect_reg_port``. Each of the 128 line-table entries has its own gate below the buffer region's gated clock.
 
-Each regional gate drives its own trunk, a balanced binary spine east and west on M6 and M7 with a non-default rule, ending in about eight taps a side. The tree builder makes only the leaf trees below the taps. The root, the gates and the spine buffers are SLVT, and the leaf buffers are LVT or SLVT.
+The clock stage builds this structure without changing its function. The buffer region's gate gets a twin on the same clock, enable and scan enable, which drives the table's entry gates and leaves the gate itself only its spine. Each regional gate and the ungated head drive a spine, a balanced binary tree of buffers east and west along the strip in the north band, ending in up to 16 taps. The twin drives the table's entry taps directly. The tree builder makes only the leaf trees below the taps. Each entry gate is cloned for every tap slice that holds some of its registers, and split into copies of at most eight registers. Trim buffers in series ahead of the taps and the entry gate copies bring every branch close to the latest mean arrival. The root, the gates, the spine, the trims and the leaf buffers are SLVT. Clock nets route on M4 to M7, and the trunk nets carry a non-default rule of twice the width and spacing on M6 and M7. *Clock trunk* gives the cells, their names and the measurements.
+
+A chain of buffers after the mgmt mux delays the ``mgmt_clk`` tree. In shift, ``scan_clk`` drives both trees, and the chain makes the mgmt registers clock with the ``core_clk`` registers, so that the handshake synchronizers between them meet hold. In func the ``mgmt_clk`` budgets count from the mgmt tree's own mean arrival and the crossings are bounded without clock latency, so the delay costs nothing there.
 
 .. list-table:: Insertion budget at the slow corner
    :header-rows: 1
@@ -418,7 +420,9 @@ Each regional gate drives its own trunk, a balanced binary spine east and west o
      - 300 ps
      - 350 ps
 
-The four trunks are identical in structure and must arrive within 30 ps of each other at every corner. This keeps hold repair between regions, and at the macro pins, to a few buffers per pin. Registers on port paths must arrive within 35 ps of the mean clock arrival, inside the sign-off rule of 45 ps.
+The plan leaves 50 ps of the limit for routing. The trims spend what the early branches leave, so the latest branch sets the insertion delay.
+
+The four gated trunks must arrive within 30 ps of each other at every corner. This keeps hold repair between regions, and at the macro pins, to a few buffers per pin. Registers on port paths must arrive within 35 ps of the mean clock arrival, inside the sign-off rule of 45 ps. In shift, the mean arrival at the mgmt registers must lie within 35 ps of that at the ``core_clk`` registers.
 
 Regional enables
 ----------------
@@ -472,7 +476,7 @@ Both resets must be asserted across every change of ``scan_mode`` and held for t
 Floorplan
 =========
 
-The outline is an east-west strip of aspect 5:1 between the memory controller (north) and the bump field of the die-to-die PHY (south). The core size is derived from the area estimate at 50% utilization.
+The outline is an east-west strip of aspect 5:1 between the memory controller (north) and the bump field of the die-to-die PHY (south). The plan sized it from the estimate below, and the synthesized netlist fixed it at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -509,9 +513,13 @@ The outline is an east-west strip of aspect 5:1 between the memory controller (n
      - 10
      - 2,879
 
-Cells, buffers and macros come to about 13,980 um^2, so 50% utilization needs 27,960 um^2. At 5:1 that is 374 x 74.8 um, which is rounded to a core of about 375 x 75 um (49.7%). The first synthesis with scan flops fixes the final figure, and the floorplan script derives the outline from the synthesized area. From 10,033 um^2 of synthesized cells it sets a core of 351.00 x 70.74 um and a die of 353.16 x 72.90 um (run place-02), so the slices east of the log column are 37.44 um wide.
+Cells, buffers and macros come to about 13,980 um^2, so 50% utilization needs 27,960 um^2. At 5:1 that is 374 x 74.8 um, which the plan rounded to a core of about 375 x 75 um.
 
-A 14 um column at the west end holds the log macro. The remaining 361 um are cut into nine slices of about 40 um. West to east the slices hold host words 0 to 3, the check-bit slice and words 4 to 7, so codeword 0 lies in the west half and codeword 1 in the east half.
+At RTL freeze the outline was derived from the synthesized netlist with its scan flops. The core area is the cell area at 50% utilization plus the macros with their 2 um halos (4,751.2 um^2). The core height is the square root of a fifth of that area, rounded up to whole row pairs (0.54 um), and the width is the area over the height, rounded up to four sites (0.216 um). At freeze this gave a core of 351.216 x 70.74 um (24,845.0 um^2). With a margin of four rows (1.08 um) on each side for the pins, the die is 353.376 x 72.9 um (25,761.1 um^2).
+
+The floorplan script keeps these sizes, so a later change to the netlist raises the utilization and leaves the outline to chip integration unchanged. The script prints the starting utilization, and ``scripts/check_floorplan.tcl`` holds a placed database to 45% to 55%. In run place-04, 10,044.3 um^2 of cells start at 50.0% of the 20,093.8 um^2 outside the macros and halos.
+
+A 14 um column at the west end holds the log macro. The remaining 337.2 um are cut into nine slices of 37.47 um. West to east the slices hold host words 0 to 3, the check-bit slice and words 4 to 7, so codeword 0 lies in the west half and codeword 1 in the east half.
 
 .. list-table::
    :header-rows: 1
@@ -519,24 +527,26 @@ A 14 um column at the west end holds the log macro. The remaining 361 um are cut
 
    * - Band (north to south)
      - Contents
-   * - North, about 18 um
-     - Controller pins, read capture, syndrome trees, write output flops
-   * - Middle, about 39 um
-     - One buffer macro centred in each slice. Line table, each codeword's locate unit near the centre of its half, and the clock root
-   * - South, about 18 um
+   * - North, about 16.6 um
+     - Controller pins, read capture, syndrome trees, write output flops, and the clock trunk row at y = 57 um
+   * - Middle, 37.6 um
+     - One buffer macro with its halo centred in each slice. Line table, and each codeword's locate unit near the centre of its half
+   * - South, about 16.6 um
      - Recoder merge and read output flops, write capture, check and encode
 
 The margins follow from these sizes:
 
-* A buffer macro with its 2 um halo is 12.4 x 37.6 um, which fits the 39 um band with 0.7 um to spare above and below, and leaves about 27.7 um of each slice's width for logic.
-* The line table's share of a slice is about 390 um^2, in about 1,080 um^2 of channel beside the macro.
+* A buffer macro with its 2 um halo is 12.4 x 37.6 um. It sets the middle band and leaves about 25.1 um of each slice's width for logic.
+* The line table's share of a slice is about 390 um^2, in about 940 um^2 of channel beside the macro.
 * Each macro has about 80 timed inputs. Room for eight hold buffers per input (about 640 buffers of 0.073 um^2) is a strip about 3 um wide along the macro's 33.6 um pin edge at 50% density.
-* The log macro with its halo is 12.4 x 46 um in the 14 x 75 um column.
-* The north edge carries 1,175 pins (``mc_*``, ``core_clk``, ``core_rst_n``) on M3 and M5, about 0.32 um per pin. The south edge carries 1,206 ``d2d_*`` pins, about 0.31 um per pin. The west edge carries 121 pins on M4 and M6 over 75 um. The east edge has no pins.
+* The log macro with its halo is 12.4 x 46 um in the 14 x 70.74 um column.
+* The north edge carries 1,175 pins (``mc_*``, ``core_clk``, ``core_rst_n``) on M3 and M5 over the nine slices, about 0.29 um per pin. The south edge carries 1,206 ``d2d_*`` pins, about 0.28 um per pin. The west edge carries 121 pins on M4 and M6, above and below the log macro. The east edge has no pins.
 
 Pins are placed by slice, so each bit sits over the macro and logic that use it. ``core_clk`` and ``core_rst_n`` are at the centre of the north edge. The macros' signal pins lie on one long edge on M4. Buffer macros are placed R0 or MY with their pins facing the slice's logic, and the log macro faces east towards the register logic.
 
-Power uses M1 and M2 follow-pin rails, M5 straps crossing the macros' M4 rails, M6 straps, and M7 straps that are the block's supply pins. Nothing is used above M7, and signals route on M2 to M7. Static IR drop must stay within 2.5% per rail with each buffer macro at 3 mW and the log macro at 0.5 mW.
+Every data input that reaches anything but a buffer or an inverter gets a ``BUFx2_ASAP7_75t_R`` at its pin, so that hold repair has a cell between the pin and its register. Placement inserts these buffers, and the clock stage repeats the step for the scan inputs that scan stitching joined straight to a flop. The clock inputs go straight to their root muxes. The floorplan also gives each tie load a tie cell of its own, because one TIEHI shared by 581 pins across the die reached 15.8 ns of slew (run signoff-01).
+
+Power uses M1 and M2 follow-pin rails, M5 straps crossing the macros' M4 rails, M6 straps, and M7 straps that are the block's supply pins. Nothing is used above M7. Signals route on M2 to M7, and clock nets on M4 to M7. Static IR drop must stay within 2.5% per rail with each buffer macro at 3 mW and the log macro at 0.5 mW.
 
 Memories
 ========
@@ -563,7 +573,9 @@ The buffer macros are two-port, with one read and one write per cycle, and the l
 Scan
 ====
 
-About 16 chains of at most 1,000 flops are stitched by location after placement, each within one region and one clock domain, between ``scan_in[15:0]`` and ``scan_out[15:0]`` on the west edge. ASAP7's scan flop has only an inverted output, so the chains invert. The synchronizer flops are plain flops and stay out of the chains. In the RTL, ``scan_out`` is tied low until the chains are stitched.
+Sixteen chains of at most 1,000 flops run between ``scan_in[15:0]`` and ``scan_out[15:0]`` on the west edge. They are stitched by location after placement, and each stays within one clock domain and one chain group. The register port's flops form one chain, the control and ungated flops share one, and the read, buffer and write regions have two, eight and four. The scan stage gives a further chain to the group with the longest chains until every chain fits the limit or the 16 port pairs are used. *Integration*, section Test mode, lists the chains with their lengths.
+
+ASAP7's scan flop has only an inverted output, so the chains invert. The first stages of the two-flop synchronizers and the flops of the reset synchronizers are plain flops and stay out of the chains. Once the clock tree is built, the clock stage restitches each chain so that the flops of one leaf clock net follow each other, which keeps hold repair on the SI links small. In the RTL, ``scan_out`` is tied low until the chains are stitched.
 
 RTL freeze
 ==========

@@ -208,3 +208,53 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - place-04
+     - 2461f4c
+     - placement, ideal clocks, fixed outline and port buffers
+     - +1.3
+     - 0.0
+     - \-
+     - \-
+     - \-
+     - 13,203
+     - ``place-04.rst``
+   * - cts-09 to cts-12
+     - fe9ac5b
+     - clock tree trials on the place-03 scan database, no repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``cts-09.rst``
+   * - cts-13
+     - fe9ac5b
+     - clock tree after scan stitching, placement parasitics
+     - -14.4
+     - -18.5
+     - +8.4
+     - \-
+     - \-
+     - 15,094
+     - ``place-04.rst``
+   * - route-02
+     - fe9ac5b
+     - global route of cts-13, stopped in detailed route for run route-03
+     - -38.2 (global route)
+     - -128.3 (global route)
+     - -17.1 (global route)
+     - 0
+     - \-
+     - 15,148
+     - ``route-03.rst``
+   * - cts-14
+     - 2d30b28
+     - clock tree with the entry taps' twin gate, placement parasitics
+     - +0.6
+     - 0.0
+     - +9.9
+     - \-
+     - \-
+     - 15,132
+     - ``cts-14.rst``

@@ -49,14 +49,17 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner, `build/ect/synth.v` |
-| `make floorplan` | floorplan, macros, pins, power grid and scan swap, `build/ect/2_floorplan.odb` |
-| `make place` | timing-driven placement with repair, `build/ect/3_place.odb` |
-| `make scan` | scan chains stitched by location, `build/ect/3_scan.odb` |
-| `make cts` | clock trunk, leaf trees and repair, `build/ect/4_cts.odb` |
-| `make route` | global and detailed routing, fill, `build/ect/6_final.odb` |
-| `make` or `make gds` | GDS and the hand-off views under `build/ect/views/`: LEF abstract, Liberty and SPEF per corner (one session each), netlist and SDC |
-| `make signoff` | every stage, the whole sign-off run, then the project's own checks |
+| `make floorplan` | the fixed outline, macros, pins, power grid, tie cells and scan swap, `build/ect/2_floorplan.odb` |
+| `make place` | port buffers and timing-driven placement with repair, `build/ect/3_place.odb` |
+| `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` |
+| `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
+| `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
+| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then a func pass that repairs on extracted parasitics and routes again, `build/ect/6_final.odb` |
+| `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
+| `make signoff` | every stage, the whole sign-off run, then the project's own checks. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
+
+Each stage reruns only when the content of its scripts, constraints or settings changes, or that of a stage before it, so a fresh checkout over a kept `build/` reruns nothing. The flow runs on 14 threads (`THREADS`), and the count is part of every stage's inputs, since a run repeats exactly only at a fixed count. `flow/background.sh TARGET` starts a target in the background with its process id in `build/ect/TARGET.pid`, and `flow/stop.sh TARGET` ends it by that id.
 
 The own checks measure what `signoff` does not: insertion delay, skew, trunk spread and port-register spread per region, gated share and SLVT share (`scripts/clock_report.tcl`), starting utilization, pin sides, macros and scan flops on the placed database (`scripts/check_floorplan.tcl`), final utilization (`scripts/utilization.tcl`), a scan shift through every chain of the final netlist (`scripts/scan_shift.py`), the read latency at the ports of the final netlist (`scripts/read_latency.py`) and a four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`). Each was seen to fail on a bad input (`--break`, `--limit` or an `ECT_TARGET_*` override).
 
