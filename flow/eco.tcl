@@ -85,9 +85,14 @@ if {$mode eq "shift"} {
   progress "repair hold"
   repair_timing -hold -hold_margin 0 -max_buffer_percent 2 -verbose
 } else {
-  # Repair slew and capacitance, setup, then hold without giving back setup
+  # Repair slew and capacitance with scan_en and scan_mode free, then setup,
+  # then hold without giving back setup. Case analysis hides constant nets
+  # from repair_design, and a BUFx10 on such a net drove 98 loads at 406 ps
+  # of slew on the routed wires.
   progress "repair design"
+  unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 15 -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   progress "repair setup"
   repair_timing -setup -setup_margin 10 -verbose
   progress "repair hold"
