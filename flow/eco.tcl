@@ -217,12 +217,9 @@ if {![design_is_routed -verbose]} {
 }
 report_design_area
 
-# Report the extracted timing after the ECO
-progress "extract final parasitics"
-extract_routed $build/6_final.spef
-report_state after
-
-# Write the final database
+# Write the final database before any extraction. Extraction re-encodes
+# the wires, and a database written after it lost M2 line ends at vias, so
+# the GDS broke V1.M2.EN.2 about 19,000 times (run signoff-02).
 source flow/names.tcl
 write_db $build/6_final.odb
 write_def $build/6_final.def
@@ -230,4 +227,9 @@ write_verilog -remove_cells $fillers $build/6_final.v
 write_sdc -no_timestamp $build/6_final.sdc
 set picture_stage 6_final
 source flow/picture.tcl
+
+# Report the extracted timing after the ECO
+progress "extract final parasitics"
+extract_routed $build/6_final.spef
+report_state after
 progress "done"

@@ -36,6 +36,17 @@ what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[1]", "reg_wdata[2]", "reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "registers sit at word-aligned addresses, so reg_addr[1:0] are ignored; the only writable bit is log_enable in bit 0 of CTRL, and a write of any data clears a counter, so reg_wdata[31:1] reach no register"
 
+# Scan ports in func. scan_en holds every flop on D, so they carry no data,
+# and func.sdc gives them the controller's budget against core_clk only so
+# that no port is left without one. The limits set no func budget for them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [power]
 workload = "test=workload"
 
@@ -44,6 +55,12 @@ workload = "test=workload"
 scheme = "synchroniser"
 from = ["u_reg_port.req_toggle", "u_regs.ack_toggle"]
 reason = "request and acknowledge toggles of the register handshake, each into a two-flop ect_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_reg_port.held_write"]
+to = ["scan_out[0]"]
+reason = "held_write is the last flop of the mgmt scan chain in this layout, and scan_out[0] is that chain's output; scan_en holds every flop on D in func, so the port carries no data there, and the func constraints give it core_clk's budget only so that no port is left without one"
 
 [[crossing]]
 scheme = "qualified"
