@@ -258,3 +258,43 @@ reached, so the figure does not exist.
      - \-
      - 15,132
      - ``cts-14.rst``
+   * - route-03
+     - fe9ac5b
+     - detailed route of cts-14, 0 violations
+     - -40.0 (global route)
+     - -235.3 (global route)
+     - -0.4 (global route)
+     - 0
+     - 0
+     - 15,158
+     - ``route-03.rst``
+   * - eco-01
+     - b15b733
+     - ECO on route-03, shift and func passes, whole block routed again
+     - -56.0
+     - -860.0
+     - -22.6 (FF)
+     - \-
+     - 0
+     - 15,173
+     - ``eco-01.rst``
+   * - ci-05
+     - 708c36a
+     - CI with coverage, global placement without timing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
+   * - signoff-02
+     - b15b733
+     - whole sign-off run on eco-01, both modes, with the own checks
+     - -56.0
+     - -860
+     - -22.6 (FF)
+     - 0
+     - fail (re-encoded wires)
+     - 15,173
+     - ``signoff-02.rst``

@@ -1,0 +1,91 @@
+==========================
+Ironwork-ECT release 1.0
+==========================
+
+Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and the open items are listed below and in ``signoff/pending``. Use this release to start integration, not for tape-out.
+
+Contents
+========
+
+The views are built by ``make`` from a clean checkout into ``build/ect/views/``. *Integration*, section Views, lists each file, how it is rebuilt and which figures are estimates. The buffer and log macros are placed without layout in the GDS, because the kit ships none for them.
+
+Figures against the targets
+===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.0
+     - State
+   * - Read throughput per decoder
+     - at least 35.2 GB/s
+     - 70.41 GB/s
+     - met
+   * - Write throughput
+     - at least 70.4 GB/s
+     - 70.41 GB/s
+     - met
+   * - Read latency without contention
+     - at most 10 cycles
+     - 5 cycles
+     - met
+   * - core_clk insertion delay, slow corner
+     - at most 350 ps
+     - 348.4 ps
+     - met
+   * - core_clk skew
+     - at most 80 ps
+     - 73.9 ps slow, 51.5 ps fast
+     - met
+   * - Gated share of core_clk flops
+     - at least 90%
+     - 99.0%
+     - met
+   * - SLVT share of cells
+     - at most 32%
+     - 15.0%
+     - met
+   * - Scan chain length
+     - at most 1,000 flops
+     - 945 flops, 16 chains
+     - met
+   * - Die area
+     - at most 25,800 um2
+     - 25,761.1 um2
+     - met
+   * - Static IR drop
+     - at most 2.5%
+     - 1.59%
+     - met
+   * - Func setup and hold, shift hold
+     - closed
+     - -56.0 ps setup, -22.6 ps hold
+     - open
+   * - Slew and clock-pin slew
+     - 320 ps and 60 ps
+     - 377.5 ps on 2 pins, 62.7 ps on 22 pins
+     - open
+   * - DRC, LVS, routing rules
+     - clean
+     - fail
+     - open
+
+The clock figures come from ``scripts/clock_report.tcl`` on the extracted layout, the others from run signoff-02. Power (126.2 mW on the workload) and IR drop are estimates, because the macros' power is only what their typical Liberty states.
+
+Open items
+==========
+
+* Setup misses by 56.0 ps at the slow corner on 35 endpoints and hold by 22.6 ps on one buffer macro input, in func and shift. The ECO stage repaired both, then routed the whole block again, and the new wires moved the slack.
+* Two pins exceed the 320 ps slew limit at the slow corner, and 18 pins reach 324 ps at the fast corner.
+* 22 clock pins reach 62.7 ps of slew at the typical corner against 60 ps.
+* The GDS and the database break DRC, LVS and the router's rules, because the ECO stage wrote the database after extraction had re-encoded its wires. The stage now writes the database first, and the ECO has not been run again at this release.
+
+Known weaknesses
+================
+
+* A ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry.
+* The ECO stage routes the whole block again rather than the changed nets alone, so its repairs do not hold. It must route incrementally, with extraction in a session of its own.
+* The shift-mode SDC views take a different reference register from sign-off, because OpenSTA passes no clock through a clock gate whose scan enable is held.
+* The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.

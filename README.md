@@ -2,35 +2,47 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout, run route-01](runs/pictures/route-01.png)
+![Routed layout, run eco-01](runs/pictures/eco-01.png)
 
-The block is **not signed off**. Run route-01 is its first routed layout: global routing without overflow, detailed routing with no violations, GDS streamed. It was routed without setup repair at global route, for lack of session time, so setup misses by 249.7 ps at the slow corner. The whole sign-off run on it (run signoff-01) passes equivalence, gate-level simulation, crossings, placement, macros, grid, routing, power, IR drop, DRC and LVS, and leaves slack, electrical, clock-pin slew and the func budgets of the scan ports open. Structure passed in a later run of that check alone, once the register port inputs that the specification leaves unread were listed. [signoff/pending](signoff/pending) lists every open item with its figure.
+The block is **not signed off**. Release 1.0 is the layout of run eco-01 at commit b15b733: the fixed outline, 16 scan chains, port buffers on every data input, the clock tree with the table's twin gate and the mgmt delay chain, routed with no violations and then taken through the ECO stage. The whole sign-off run on it (run signoff-02) passes equivalence, gate-level simulation, the bench, coverage, mutants, placement, macros, the grid, power, IR drop, structure and the port buffers. It leaves open:
+
+- slack: func setup -56.0 ps at the slow corner on 35 endpoints, func hold -22.6 ps on one macro input at the fast corner, and shift hold and removal misses of 0.7 to 22.6 ps on 19 endpoints at the fast corner;
+- electrical: 2 pins over the slew limit at the slow corner (377.5 ps against 320 ps) and 18 at the fast corner (324 ps);
+- clocks: 22 of 14,073 clock pins over the 60 ps clock slew limit at the typical corner, worst 62.7 ps;
+- drc, lvs and routing: the ECO stage wrote its database after extracting parasitics, and extraction re-encodes the wires, so the GDS lost M2 line ends at vias (V1.M2.EN.2 19,374 times). The stage now writes its database first, and has not been run again since;
+- crossings: the mgmt chain's scan output is timed against core_clk in func. A crossing entry with its reason now covers it, not yet checked by a sign-off run.
+
+The mgmt tree now clocks with the core registers in shift, so signoff-01's shift hold miss of 285.9 ps on 251 endpoints is gone. [signoff/pending](signoff/pending) lists every open item with its figure and cause, and [doc/release_notes.rst](doc/release_notes.rst) the state of the release.
 
 ## Targets and results
 
-The bench, coverage and mutant figures come from run signoff-01 on the RTL frozen at commit 9a17b81. Every other figure names its run, and [runs/index.rst](runs/index.rst) gives each run's commit.
+Every figure comes from run signoff-02 or from the project's own checks that the same ``make signoff`` ran on run eco-01's layout, at commit b15b733, with the RTL frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-01, `test=workload` | met |
-| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-01, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | signoff-01, route-01 (`scripts/read_latency.py`) | met |
-| Setup, slow corner, func, placed | within 5% of the period at placement | +0.4 ps, ideal clocks | place-03 | met at placement |
-| Setup, both modes, routed | closed | func SS -249.7 ps (140 endpoints), TT -9.3 ps | signoff-01 | open |
-| Hold, both modes, routed | closed | func -7.9 ps SS, -10.7 ps FF (36 endpoints); shift -285.9 ps SS (251 endpoints, mgmt registers into non-scan synchronizers) | signoff-01 | open |
-| core_clk insertion delay | at most 350 ps | 370.6 ps slow, 257.0 ps fast, extracted | route-01 (`scripts/clock_report.tcl`) | open |
-| core_clk skew | at most 80 ps | 59.9 ps slow, 61.3 ps fast, extracted | route-01 | met |
-| Regional trunks within 30 ps | 30 ps | 10.1 ps slow, 8.2 ps fast | route-01 | met |
-| Port registers from the mean arrival | 35 ps | 21.7 ps slow, 20.8 ps fast | route-01 | met |
-| core_clk flops behind a regional gate | at least 90% | 99.0% | route-01 | met |
-| SLVT share of cells | at most 32% | 11.3% | route-01 | met |
-| Starting utilization | 50% | 50.5% of the area outside macros and halos | place-03 (`scripts/check_floorplan.tcl`) | met |
-| Final utilization | no limit | 57.6% outside macros and halos, 58.2% with macros over the core | route-01 (`scripts/utilization.tcl`) | reported |
-| Static IR drop per rail | at most 2.5% | 1.53% VDD, 1.59% VSS, fed at the M7 supply pins | signoff-01 | met (estimate, macros by their stated power) |
-| DRC and LVS | no error beyond a stock block's | pass | signoff-01 | met |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 1,024, every chain flushes in the routed netlist | route-01 (`scripts/scan_shift.py`) | open |
-| Mutants caught | 85% and 70% | 2 of 2 items pass | signoff-01 | met |
-| RTL coverage | 90% of lines and branches | pass, 3 of 3 items | signoff-01 | met |
+| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-02, `test=workload` | met |
+| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-02, `test=workload` | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench | signoff-02 | met |
+| Setup, both modes | closed | func -56.0 ps at the slow corner, 35 endpoints | signoff-02 | open |
+| Hold, both modes | closed | func -22.6 ps at the fast corner, 1 endpoint; shift -22.6 ps, 19 endpoints | signoff-02 | open |
+| core_clk insertion delay | at most 350 ps | 348.4 ps slow, 230.8 ps fast, extracted | eco-01 (`scripts/clock_report.tcl`) | met |
+| core_clk skew | at most 80 ps | 73.9 ps slow, 51.5 ps fast | eco-01 | met |
+| Regional trunks within 30 ps | 30 ps | 19.5 ps slow, 13.5 ps fast | eco-01 | met |
+| Port registers from the mean arrival | 35 ps | 30.6 ps slow, 18.7 ps fast | eco-01 | met |
+| Mgmt tree from the core mean in shift | 35 ps | +17.5 ps slow, -10.0 ps fast | eco-01 | met |
+| core_clk flops behind a regional gate | at least 90% | 99.0% | eco-01 | met |
+| SLVT share of cells | at most 32% | 15.0% | eco-01 | met |
+| Clock-pin slew, typical corner | at most 60 ps | 62.7 ps, 22 of 12,713 pins over | signoff-02 | open |
+| Slew, all pins | at most 320 ps | 377.5 ps, 2 pins at the slow corner, 18 at the fast corner | signoff-02 | open |
+| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-02 | met |
+| Starting utilization | 50% | 50.8% of the area outside the macros and halos | place-04 (`scripts/check_floorplan.tcl`) | met |
+| Final utilization | no limit | 60.6% outside the macros and halos | eco-01 (`scripts/utilization.tcl`) | reported |
+| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-02 | met (estimate, macros by their stated power) |
+| Power, workload | reported | 126.2 mW | signoff-02 | reported (estimate) |
+| DRC, LVS and routing rules | no error beyond a stock block's | fail, wires re-encoded by extraction before the ECO wrote the database | signoff-02 | open |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945 | eco-01 (`scripts/scan_shift.py`) | met |
+| Mutants caught | 85% and 70% | 100% and 100% | signoff-02 | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-02 | met |
 
 ## Using the repository
 
