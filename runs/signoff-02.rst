@@ -79,8 +79,13 @@ Check                       Result on eco-01
                             core mean in shift, gated share 99.0%, SLVT 15.0%
 ``check_floorplan.tcl``     pass, starting utilization 50.8%
 ``utilization.tcl``         pass, 60.6% outside the macros and halos
-``scan_shift.py``           16 chains, longest 945 flops; the simulation was
-                            still building when this record was written
-``read_latency.py``         not yet run when this record was written
-``reset_xcheck.sh``         not yet run when this record was written
+``scan_shift.py``           pass, 16 chains, longest 945 flops, every chain
+                            shifted through the routed netlist
+``read_latency.py``         pass, 5 cycles at the ports of the routed netlist,
+                            limit 10
+``reset_xcheck.sh``         pass, 543 core_clk cycles, 0 unknown control
+                            outputs after release
 ==========================  =====================================================
+
+Every own check passed, and ``make signoff`` stopped with an error because
+the sign-off run failed.

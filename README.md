@@ -22,7 +22,7 @@ Every figure comes from run signoff-02 or from the project's own checks that the
 |---|---|---|---|---|
 | Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-02, `test=workload` | met |
 | Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-02, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench | signoff-02 | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | signoff-02, eco-01 (`scripts/read_latency.py`) | met |
 | Setup, both modes | closed | func -56.0 ps at the slow corner, 35 endpoints | signoff-02 | open |
 | Hold, both modes | closed | func -22.6 ps at the fast corner, 1 endpoint; shift -22.6 ps, 19 endpoints | signoff-02 | open |
 | core_clk insertion delay | at most 350 ps | 348.4 ps slow, 230.8 ps fast, extracted | eco-01 (`scripts/clock_report.tcl`) | met |
@@ -40,7 +40,7 @@ Every figure comes from run signoff-02 or from the project's own checks that the
 | Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-02 | met (estimate, macros by their stated power) |
 | Power, workload | reported | 126.2 mW | signoff-02 | reported (estimate) |
 | DRC, LVS and routing rules | no error beyond a stock block's | fail, wires re-encoded by extraction before the ECO wrote the database | signoff-02 | open |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 945 | eco-01 (`scripts/scan_shift.py`) | met |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | eco-01 (`scripts/scan_shift.py`) | met |
 | Mutants caught | 85% and 70% | 100% and 100% | signoff-02 | met |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-02 | met |
 
