@@ -87,8 +87,7 @@ if {$mode eq "shift"} {
 } else {
   # Repair slew and capacitance with scan_en and scan_mode free, then setup,
   # then hold without giving back setup. Case analysis hides constant nets
-  # from repair_design, and a BUFx10 on such a net drove 98 loads at 406 ps
-  # of slew on the routed wires.
+  # from repair_design, as in the clock stage.
   progress "repair design"
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_design -slew_margin 15 -cap_margin 10
