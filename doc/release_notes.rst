@@ -2,7 +2,7 @@
 Ironwork-ECT release 1.0
 ==========================
 
-Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and the open items are listed below and in ``signoff/pending``. Use this release to start integration, not for tape-out.
+Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and so did the release run on the same build, in which 23 checks passed and routing, DRC, LVS, slack, clocks and electrical failed (*Release 1.0* in the run records). The open items are listed below and in ``signoff/pending``. Use this release to start integration, not for tape-out.
 
 Contents
 ========

@@ -70,3 +70,10 @@ had extracted parasitics reached 1,278,518 violations at 30%, against
 7,121 once the extraction ran in a child session. The next ECO must
 therefore extract in a child session and route only the changed nets.
 That was not done in this session.
+
+A rerun of the func pass with the database written before extraction (run
+eco-02, build/ect3, commit 7bc5ca3's stage) was killed by the kernel's
+out-of-memory killer at 70% of its detailed route's first pass, with 15.7
+GB resident, while the release sign-off run and the own checks' Verilator
+builds shared the machine. It was not run again in this session, so the
+fix is not yet shown on a layout.

@@ -298,3 +298,23 @@ reached, so the figure does not exist.
      - fail (re-encoded wires)
      - 15,173
      - ``signoff-02.rst``
+   * - eco-02
+     - 7bc5ca3
+     - ECO func pass again, database written before extraction; killed out of memory in detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco-01.rst``
+   * - release-1.0
+     - b15b733
+     - release run (--release) on eco-01 with the final configuration
+     - -56.0
+     - -860
+     - -22.6 (FF)
+     - 0
+     - fail (re-encoded wires)
+     - 15,173
+     - ``release-1.0.rst``

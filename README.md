@@ -10,7 +10,7 @@ The block is **not signed off**. Release 1.0 is the layout of run eco-01 at comm
 - electrical: 2 pins over the slew limit at the slow corner (377.5 ps against 320 ps) and 18 at the fast corner (324 ps);
 - clocks: 22 of 14,073 clock pins over the 60 ps clock slew limit at the typical corner, worst 62.7 ps;
 - drc, lvs and routing: the ECO stage wrote its database after extracting parasitics, and extraction re-encodes the wires, so the GDS lost M2 line ends at vias (V1.M2.EN.2 19,374 times). The stage now writes its database first, and has not been run again since;
-- crossings: the mgmt chain's scan output is timed against core_clk in func. A crossing entry with its reason now covers it, not yet checked by a sign-off run.
+- crossings and sdc failed in signoff-02 on the scan ports' func budget. The configuration now gives it, with a crossing entry for the mgmt chain's output, and both passed in the release run on the same build (SIGNOFF FAIL, 23 passed, see [runs/release-1.0.rst](runs/release-1.0.rst)).
 
 The mgmt tree now clocks with the core registers in shift, so signoff-01's shift hold miss of 285.9 ps on 251 endpoints is gone. [signoff/pending](signoff/pending) lists every open item with its figure and cause, and [doc/release_notes.rst](doc/release_notes.rst) the state of the release.
 
