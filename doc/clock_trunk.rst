@@ -338,9 +338,9 @@ The latest sink is a table register below ``clock_buffer_entry_tap_6``. The earl
 Latency for the neighbours
 ==========================
 
-The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner. It will be given here from the clock report of the final routed run, with extracted parasitics, in a table of the same form as the one below. Until then only the placement estimate exists, and it is not for hand-off.
+The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report of run eco-01, the layout of release 1.0. That layout is not signed off, and its GDS breaks DRC because of a fault of the ECO stage (*Release notes*, section Open items), so a new layout may move these figures by some ps.
 
-.. list-table:: core_clk arrival at the flops in func, run cts-14, placement parasitics
+.. list-table:: core_clk arrival at the flops in func, run eco-01, extracted
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -349,13 +349,15 @@ The ``core_clk`` latency that the neighbours sharing the clock should use is the
      - Earliest (ps)
      - Latest (ps)
    * - slow
-     - 303.1
-     - 280.7
-     - 319.8
+     - 305.3
+     - 274.5
+     - 348.4
    * - fast
-     - 197.2
-     - 181.5
-     - 216.2
+     - 198.2
+     - 179.3
+     - 230.8
+
+The port registers lie within 30.6 ps of the mean at the slow corner and 18.7 ps at the fast corner. Skew is 73.9 ps and 51.5 ps, the trunk spread 19.5 ps and 13.5 ps. In shift, the mgmt registers sit +17.5 ps (slow) and -10.0 ps (fast) from the core registers' mean, and in func 117.4 ps and 59.9 ps after it. The placement estimate of run cts-14 was 303.1 ps mean and 319.8 ps latest at the slow corner.
 
 Running the stage
 =================
@@ -377,9 +379,9 @@ To measure a database, run::
 Open items
 ==========
 
-* No routed figure exists for this tree. The insertion delay, skew, spreads and the latency for the neighbours must be read from the final routed run.
-* The mgmt delay chain misses its 35 ps limit in shift at both corners (run cts-14). The ECO stage, ``flow/eco.tcl``, does not yet source ``flow/eco_clock.tcl``, and the Makefile does not list that script among the ECO stage's inputs. No flow stage repairs hold in shift, because the clock, route and ECO stages read only the func constraints.
+* The routed figures above come from run eco-01, whose layout is not signed off. Clock-pin slew at the typical corner reaches 62.7 ps on 22 pins against 60 ps there (run signoff-02).
+* The ECO stage trims the mgmt delay chain (``flow/eco_clock.tcl``) and repairs hold in shift. In run eco-01 it added three chain buffers, and the shift offsets of +17.5 ps and -10.0 ps pass. The whole-block route that followed left shift hold misses at the fast corner (run signoff-02).
 * The SDC sets no ``set_max_transition -clock_path``, so the report prints the worst clock slew but holds it to no limit. Sign-off's electrical check holds the 320 ps Liberty limit, and its clock-pin slew check 60 ps at the typical corner.
-* The 5,001 trims of run cts-14 toggle whenever their branch is open. Moving the lag that all copies below one entry tap share into one chain ahead of that tap would save cells and power (*Design review*, row C4).
-* The trunk nets are not kept on M6 and M7, and the ECO stage routes changed clock nets from M2 (*Design review*, row C5).
+* The trims toggle whenever their branch is open. Moving the lag that all copies below one entry tap share into one chain ahead of that tap would save cells and power (*Design review*, row C4).
+* The trunk nets are not kept on M6 and M7. Clock nets route on M4 to M7 in both the routing and the ECO stage (*Design review*, row C5).
 * The enable registers stay where placement put them, and the bound of 100 um from their gates (*Design review*, row R23) is neither enforced nor checked.
