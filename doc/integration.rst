@@ -265,8 +265,9 @@ To see the check fail, add ``--break``. It then checks a copy of the views in wh
 Open items
 ==========
 
-* The block is not signed off. The sign-off configuration lists each open item with its figure in ``signoff/pending``.
-* The views of run route-01 come from an earlier clock tree, with the entry taps on spine level 1, and from an outline that the floorplan derived before it was fixed. They do not match this document, and the final routed run will replace them.
-* No routed figure exists yet for the current tree. The ``core_clk`` latency for the neighbours, the insertion delay and the skew will come from the final routed run. Run cts-14 puts the latest sink 30.2 ps inside the 350 ps limit with placement parasitics, and routing added 22.6 ps to the latest sink of the earlier tree (run route-01).
-* In shift the mgmt registers arrive more than 35 ps before the ``core_clk`` registers' mean at both corners (run cts-14), and no flow stage repairs hold in shift. The script that trims the delay chain on the routed database is not yet part of the ECO stage.
+* The block is not signed off. Release 1.0 is the layout of run eco-01, and ``signoff/pending`` and *Release notes* list each open item with its figure.
+* The GDS of release 1.0 breaks DRC, LVS and the router's rules, because the ECO stage wrote its database after extraction had re-encoded the wires. The stage now writes the database first, and the fixed ECO has not produced a layout yet. Do not merge this GDS into a tape-out.
+* Func setup misses by 56.0 ps at the slow corner and hold by 22.6 ps at one buffer macro input, and shift hold misses at the fast corner on 19 endpoints (run signoff-02).
+* Two pins exceed the 320 ps slew limit at the slow corner, and 22 clock pins reach 62.7 ps at the typical corner against 60 ps.
+* The ``core_clk`` latency for the neighbours comes from run eco-01 (*Clock trunk*, section Latency for the neighbours): 305.3 ps mean at the slow corner and 198.2 ps at the fast corner. In shift the mgmt registers sit +17.5 ps and -10.0 ps from the core registers' mean.
 * The constraints set no clock slew limit. Only sign-off's electrical and clock-pin checks hold the tree's slew.
