@@ -318,3 +318,13 @@ reached, so the figure does not exist.
      - fail (re-encoded wires)
      - 15,173
      - ``release-1.0.rst``
+   * - ci-06
+     - 55d847a
+     - CI with coverage, global placement without timing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
