@@ -113,7 +113,8 @@ CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/port_buffers.tcl flow/picture.t
 	constraints/func.sdc
 ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
 	flow/route_picture.py constraints/func.sdc
-ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl scripts/clock_report.tcl flow/corners.tcl flow/names.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl \
+	scripts/clock_report.tcl flow/corners.tcl flow/names.tcl \
 	flow/picture.tcl flow/picture.py constraints/func.sdc constraints/shift.sdc
 VIEW_INPUTS := flow/final.tcl flow/corner_views.tcl flow/route_picture.py constraints/func.sdc \
 	constraints/shift.sdc scripts/check_views.py
@@ -147,10 +148,17 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 	+@$(call write_inputs,$(ECO_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.odb)
 
 # Repair hold in shift first and then func, each in a session with its own
-# constraints, since one OpenSTA session holds one mode. The func pass routes
-# the block again in detail.
+# constraints, since one OpenSTA session holds one mode. Each pass reads the
+# parasitics of its input from a session of its own, and the func pass
+# measures the clock-pin slew at the typical corner in another, then routes
+# the changed nets in detail.
+ECO_EXTRACT = $(STAGE_ENV) ECT_EXTRACT_DB=$(BUILD)/$(1) ECT_EXTRACT_SPEF=$(BUILD)/$(2)
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
+	$(call ECO_EXTRACT,5_route.odb,6_eco_shift.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_shift_extract.log
 	$(STAGE_ENV) ECT_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift.log
+	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func_extract.log
+	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func.spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew.txt \
+	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew.log
 	$(STAGE_ENV) ECT_ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func.log
 
 $(BUILD)/views.inputs: $(BUILD)/eco.inputs FORCE
