@@ -149,17 +149,22 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 
 # Repair hold in shift first and then func, each in a session with its own
 # constraints, since one OpenSTA session holds one mode. Each pass reads the
-# parasitics of its input from a session of its own, and the func pass
+# parasitics of its input from a session of its own, and each func round
 # measures the clock-pin slew at the typical corner in another, then routes
-# the changed nets in detail.
+# the changed nets in detail. A second func round, which would repair on
+# the first one's routed wires, is left out: in run eco-03 its detailed
+# route kept 67 violations through three attempts.
 ECO_EXTRACT = $(STAGE_ENV) ECT_EXTRACT_DB=$(BUILD)/$(1) ECT_EXTRACT_SPEF=$(BUILD)/$(2)
+define eco_func_round
+	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2)_extract.log
+	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew_func$(2).txt \
+	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew_func$(2).log
+	$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=$(2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2).log
+endef
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
 	$(call ECO_EXTRACT,5_route.odb,6_eco_shift.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_shift_extract.log
 	$(STAGE_ENV) ECT_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift.log
-	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func_extract.log
-	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func.spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew.txt \
-	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew.log
-	$(STAGE_ENV) ECT_ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func.log
+	$(call eco_func_round,6_eco_shift.odb,1)
 
 $(BUILD)/views.inputs: $(BUILD)/eco.inputs FORCE
 	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.gds)

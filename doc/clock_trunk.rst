@@ -94,7 +94,7 @@ Leaf trees                    BUFx4f, BUFx6f, BUFx8, BUFx12f (SLVT)   root buffe
 
 The trunk nets carry the non-default rule ``clock_trunk``, which doubles the width and the spacing on M6 and M7 (0.064 um each). They run from the root mux output through the gates, the twin, the ungated head and the spine to the tap outputs. The leaf trees are built with ``-apply_ndr none``, and the entry gate outputs, the trims and the mgmt chain use the default rule too. The trunk cells are set FIRM after legalization, and later detailed placement leaves them where the stage put them.
 
-The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. Note that the ECO stage routes the nets it changes with a clock range of M2 to M7.
+The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes the nets that it changes with the same ranges.
 
 Before routing, clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) in the stage and in the report. The platform default of 51 ohm/um is more than twice what the trunk and the upper leaf wires see.
 

@@ -204,7 +204,7 @@ Rows C1 to C6 come from checking the clock tree change that followed run route-0
      - Run route-01 reached zero global-route overflow only in the 29th of its 30 congestion rounds, with the column over ``ram[3]`` the fullest, and the routing stage stops on any overflow. The buffer macros block M1 to M4, so a clock wire over them now has only M5 to M7, and M6 already carries every east-west wire across them. The new range moves every clock leaf wire and the short nets of about 5,000 trims and 1,355 gate copies off M2 and M3, mostly in the table's channels. It still does not keep the trunk on M6 and M7 as the plan places it, and the ``clock_trunk`` rule widens only M6 and M7. The ECO stage sets the clock range back to M2 to M7 for the nets that it reroutes.
      - minor
      - Compare the global-route overflow and the rounds it needs with run route-01 before the detailed route. Give the trunk nets M6 and M7 only, and use the routing stage's clock range in the ECO stage too.
-     - The routing stage's overflow stop. Open for the trunk layers and the ECO stage.
+     - The routing stage's overflow stop. The ECO stage has used the routing stage's clock range of M4 to M7 since it was added (commit 708c36a). Open for the trunk layers.
    * - C6
      - The documents still describe the tree before the change. *Clock trunk* hangs the entry taps on the first spine level, counts 1,025 copies of 1 to 22 registers and has no mgmt delay chain. *Specification*, section Scan, keeps each chain within one region, while the control and ungated flops now share chains. *Integration* calls the ``mgmt_clk`` tree an ordinary one, while the chain puts its registers 411.0 ps after ``mgmt_clk`` at SS, 98.4 ps after the core mean, and the block's timing models carry that into every ``reg_*`` arc.
      - minor

@@ -2,11 +2,16 @@
 
 set build $::env(ECT_BUILD)
 set mode $::env(ECT_ECO_MODE)
+# The func pass runs in rounds, each on the last one's routed result with
+# parasitics extracted from it
+set round [expr {[info exists ::env(ECT_ECO_ROUND)] ? $::env(ECT_ECO_ROUND) : 1}]
+set pass [expr {$mode eq "shift" ? "shift" : "func$round"}]
 set start [clock seconds]
 
 # Print a step with the time since the start
 proc progress {text} {
-  puts [format "eco %s: %s (%d s)" $::mode $text [expr {[clock seconds] - $::start}]]
+  puts [format "eco %s: %s (%d s)" [expr {$::mode eq "resume" ? "resume $::pass" : $::pass}] $text \
+    [expr {[clock seconds] - $::start}]]
 }
 
 # Report timing and electrical limits
@@ -43,7 +48,7 @@ proc larger_master {name} {
   set ladder [dict get {
     BUF {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
     INV {1 2 3 4 5 6 8 11 13}
-    ICG {2 3 4 5}
+    ICG {2 3 4 5 5p33DC 6p67DC 8DC}
   } $kind]
   set index [lsearch -exact $ladder $size]
   if {$index < 0 || $index == [llength $ladder] - 1} {
@@ -80,6 +85,73 @@ proc net_driver {net} {
 # driver is made larger. A net that the largest buffer drives has its far
 # half of loads moved to a new buffer, and a net of any other driver all its
 # loads, the buffer placed midway between the driver and those loads' mean.
+# Mend a clock driver whose register clock pins are near the slew limit. In
+# run eco-03 making two such drivers larger left them worse (61.3 to 71.6 ps
+# and 59.9 to 72.3 ps), since the cause is wire: a leaf buffer 20 um from
+# all of its 22 registers, and an entry gate copy with one register 45 um
+# from the other seven. Loads more than 20 um from the driver therefore get
+# a clock buffer at their centre, or, if that is every load of a buffer, the
+# buffer moves to their centre. Other drivers are made larger.
+proc mend_clock_slew {name slew} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no clock driver $name"
+  }
+  set driver ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "eco: clock driver $name has no output"
+  }
+  set net [$driver getNet]
+  set dbu [$::block getDbUnitsPerMicron]
+  lassign [$inst getLocation] x0 y0
+  set loads {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend loads $iterm
+    if {abs($x - $x0) + abs($y - $y0) > 20 * $dbu} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  set master [[$inst getMaster] getName]
+  if {[llength $far] == 0} {
+    if {[upsize $inst]} {
+      progress "clock slew: $name ($slew ps at the typical corner) from $master to [[$inst getMaster] getName]"
+    } else {
+      progress "clock slew: $name ($slew ps at the typical corner) is $master, left alone"
+    }
+    return
+  }
+  set cx [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
+  if {[llength $far] == [llength $loads] && [string match BUF* $master]} {
+    $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+    progress [format "clock slew: %s (%s ps at the typical corner) moved to its %d loads' centre at %.1f %.1f" \
+      $name $slew [llength $loads] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    return
+  }
+  incr ::clock_buffers
+  set pins [lmap entry $far {
+    set iterm [lindex $entry 0]
+    get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  }]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins \
+    -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
+    -buffer_name eco_clock_$::clock_buffers -net_name eco_clock_net_$::clock_buffers
+  [[lindex $far 0 0] getNet] setSigType CLOCK
+  progress [format "clock slew: %s (%s ps at the typical corner), %d of %d loads behind a new clock buffer at %.1f %.1f" \
+    $name $slew [llength $far] [llength $loads] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+}
+set ::clock_buffers 0
+
 set ::slew_buffers 0
 proc mend_slew {round} {
   set report $::build/6_eco_slew_$round.rpt
@@ -157,8 +229,19 @@ proc mend_slew {round} {
 }
 
 # Read the database of the previous pass. The shift pass comes first and
-# works on the routed database, the func pass on the shift pass's result.
-set input [dict get {shift 5_route.odb func 6_eco_shift.odb} $mode]
+# works on the routed database, the first func round on the shift pass's
+# result and each later round on the one before. The resume mode takes up a
+# func round whose detailed route left violations, from the database that
+# it wrote, and routes again.
+if {$mode eq "shift"} {
+  set input 5_route.odb
+} elseif {$mode eq "resume"} {
+  set input 6_eco_failed.odb
+} elseif {$round == 1} {
+  set input 6_eco_shift.odb
+} else {
+  set input 6_eco_func[expr {$round - 1}].odb
+}
 progress "read $build/$input"
 read_db $build/$input
 source flow/corners.tcl
@@ -167,155 +250,164 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-progress "read parasitics"
-read_routed $build/6_eco_$mode.spef
+if {$mode ne "resume"} {
+  progress "read parasitics"
+  read_routed $build/6_eco_$pass.spef
+}
 
 # Read this pass's constraints after the parasitics, so that the port budgets
 # count from the extracted clock arrival. In shift, scan_en is left free,
 # since OpenSTA passes no clock edge through a clock gate whose SE is held
 # at 1 and the gated flops would go untimed.
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc constraints/[expr {$mode eq "shift" ? "shift" : "func"}].sdc
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
-report_state before
-
-# Record every cell and every net's pins before the edits
-remove_fillers
-set cells {}
-foreach inst [$block getInsts] {
-  dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
-    [$inst getPlacementStatus]]
-}
-set connections {}
-foreach net [$block getNets] {
-  dict set connections $net [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+if {$mode ne "resume"} {
+  report_state before
 }
 
-# Start incremental global routing, which the repairs also use to estimate
-# the nets that they change
-global_route -start_incremental
-
-if {$mode eq "shift"} {
-  # Trim the mgmt delay chain, then repair hold in shift with a margin of
-  # 3 ps for the typical corner, which this session does not load (run
-  # signoff-02 missed there by 1.9 ps on one SI link). The repair leaves
-  # setup alone, since scan_clk has 10 ns, and the func pass that follows
-  # times func setup across the new buffers. A larger margin would put a
-  # buffer on most SI links, which the clock stage already repaired with
-  # 10 ps in func.
-  progress "trim the mgmt delay chain"
-  source flow/eco_clock.tcl
-  progress "repair hold"
-  repair_timing -hold -hold_margin 3 -max_buffer_percent 2 -verbose
-} else {
-  # Make the clock drivers larger whose register clock pins the typical
-  # corner's session (flow/eco_clock_slew.tcl) found near the slew limit
-  set slew_file [open $build/6_eco_clock_slew.txt]
-  foreach {name slew} [read $slew_file] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      error "eco: no clock driver $name"
-    }
-    set master [[$inst getMaster] getName]
-    if {[upsize $inst]} {
-      progress "clock slew: $name ($slew ps at the typical corner) from $master to [[$inst getMaster] getName]"
-    } else {
-      progress "clock slew: $name ($slew ps at the typical corner) is $master, left alone"
-    }
+if {$mode ne "resume"} {
+  # Record every cell and every net's pins before the edits
+  remove_fillers
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells $inst [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus]]
   }
-  close $slew_file
-
-  # Repair slew and capacitance with scan_en and scan_mode free, then setup,
-  # then hold without giving back setup. Case analysis hides constant nets
-  # from repair_design, as in the clock stage.
-  progress "repair design"
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin 15 -cap_margin 10
-  # One round only: a changed net keeps its old wire in the SPEF, so a second
-  # round sees the same violation and adds a buffer again
-  if {[sta::max_slew_violation_count] > 0} {
-    mend_slew 1
+  set connections {}
+  foreach net [$block getNets] {
+    dict set connections $net [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
   }
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
-  progress "repair setup"
-  repair_timing -setup -setup_margin 10 -verbose
-  progress "repair hold"
-  repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 2 -verbose
-}
-report_state "after repair"
 
-# Legalize the new and resized cells with every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells $inst] && [lindex [dict get $cells $inst] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus [lindex [dict get $cells $inst] 3]
-}
-check_placement
+  # Start incremental global routing, which the repairs also use to estimate
+  # the nets that they change
+  global_route -start_incremental
 
-# Count the new, resized and moved cells
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  if {![dict exists $cells $inst]} {
-    incr added
+  # Estimate every net from placement, then read the extracted wires over
+  # them, so that the repairs time the nets that they change from estimated
+  # wires and every other net from its routed wires. Without the estimate a
+  # changed net had no wire at all in the repairs' view: run eco-03
+  # repaired to +10.0 ps setup and measured -77.6 ps once routed. Estimates
+  # from the global routes stopped repair_design with RSZ-0074 (a route to
+  # 3 of a net's 4 pins), as incremental global routing in a new session
+  # does not reach every pin of a routed net.
+  estimate_parasitics -placement
+  read_routed $build/6_eco_$pass.spef
+
+  if {$mode eq "shift"} {
+    # Trim the mgmt delay chain, then repair hold in shift with a margin of
+    # 3 ps for the typical corner, which this session does not load (run
+    # signoff-02 missed there by 1.9 ps on one SI link). The repair leaves
+    # setup alone, since scan_clk has 10 ns, and the func pass that follows
+    # times func setup across the new buffers. A larger margin would put a
+    # buffer on most SI links, which the clock stage already repaired with
+    # 10 ps in func.
+    progress "trim the mgmt delay chain"
+    source flow/eco_clock.tcl
+    progress "repair hold"
+    repair_timing -hold -hold_margin 3 -max_buffer_percent 2 -verbose
   } else {
-    lassign [dict get $cells $inst] master location orient
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+    # Mend the clock drivers whose register clock pins the typical corner's
+    # session (flow/eco_clock_slew.tcl) found near the slew limit
+    set slew_file [open $build/6_eco_clock_slew_$pass.txt]
+    foreach {name slew} [read $slew_file] {
+      mend_clock_slew $name $slew
+    }
+    close $slew_file
+
+    # Repair slew and capacitance with scan_en and scan_mode free, then setup,
+    # then hold without giving back setup. Case analysis hides constant nets
+    # from repair_design, as in the clock stage.
+    progress "repair design"
+    unset_case_analysis [get_ports {scan_en scan_mode}]
+    repair_design -slew_margin 15 -cap_margin 10
+    # One round only: a changed net keeps its old wire in the SPEF, so a second
+    # round sees the same violation and adds a buffer again
+    if {[sta::max_slew_violation_count] > 0} {
+      mend_slew 1
+    }
+    set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    progress "repair setup"
+    repair_timing -setup -setup_margin 10 -verbose
+    progress "repair hold"
+    repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 2 -verbose
+  }
+  report_state "after repair"
+
+  # Legalize the new, resized and moved cells with every other cell locked
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells $inst] && [lindex [dict get $cells $inst] 0] eq [[$inst getMaster] getName] &&
+        [lindex [dict get $cells $inst] 1] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus [lindex [dict get $cells $inst] 3]
+  }
+  check_placement
+
+  # Count the new, resized and moved cells
+  set changed {}
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells $inst]} {
+      incr added
+    } else {
+      lassign [dict get $cells $inst] master location orient
+      if {$master ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {$location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+        continue
+      }
+    }
+    dict set changed $inst 1
+  }
+  progress "$added cells added, $resized resized, [expr {[dict size $changed] - $added - $resized}] moved"
+
+  # Remove the wires of every net whose pins changed or moved
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-  }
-  dict set changed $inst 1
-}
-progress "$added cells added, $resized resized, [expr {[dict size $changed] - $added - $resized}] moved"
-
-# Remove the wires of every net whose pins changed or moved
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set pins [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
-  set dirty [expr {![dict exists $connections $net] || [dict get $connections $net] ne $pins}]
-  foreach iterm [$net getITerms] {
+    set pins [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+    set dirty [expr {![dict exists $connections $net] || [dict get $connections $net] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {$dirty} {
+        break
+      }
+      set dirty [dict exists $changed [$iterm getInst]]
+    }
     if {$dirty} {
-      break
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      incr rerouted
     }
-    set dirty [dict exists $changed [$iterm getInst]]
   }
-  if {$dirty} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+  progress "$rerouted nets lose their wires"
+
+  # Route the changed nets globally
+  global_route -end_incremental -congestion_report_file $build/6_eco_${pass}_congestion.rpt
+
+  # Hand the shift pass's result to the func pass
+  if {$mode eq "shift"} {
+    write_db $build/6_eco_shift.odb
+    progress "done"
+    exit
   }
-}
-progress "$rerouted nets lose their wires"
-
-# Route the changed nets globally
-global_route -end_incremental -congestion_report_file $build/6_eco_${mode}_congestion.rpt
-
-# Hand the shift pass's result to the func pass
-if {$mode eq "shift"} {
-  write_db $build/6_eco_shift.odb
-  progress "done"
-  exit
 }
 
 # Route only the nets that lost their wires. The session holds no extracted
 # parasitics, so the detailed router starts from the routed wires as written.
-# Place filler cells before routing
+# Place filler cells before routing; a resumed pass has them already.
 set fillers {}
 foreach flavor {L R SL} {
   foreach size {xp5 {}} {
@@ -325,58 +417,113 @@ foreach flavor {L R SL} {
     lappend fillers DECAPx${size}_ASAP7_75t_$flavor
   }
 }
-unset_dont_use $fillers
-filler_placement $fillers
-check_placement
-global_connect
+if {$mode ne "resume"} {
+  unset_dont_use $fillers
+  filler_placement $fillers
+  check_placement
+  global_connect
+}
+
+# Remove the wires of the nets that a detailed route report names. Clock
+# nets keep theirs unless a violation names no other net, since a new clock
+# wire moves the arrivals (run eco-03 rerouted two tap roots so).
+proc clear_reported_nets {report_file} {
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach violation [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: no net $name from $report_file"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    set signals [lmap net $nets {expr {[$net getSigType] eq "CLOCK" ? [continue] : $net}}]
+    foreach net [expr {[llength $signals] ? $signals : $nets}] {
+      dict set names $net 1
+    }
+  }
+  set cleared 0
+  foreach net [dict keys $names] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
 
 # Route in detail. The router can stop with DRT-1231 (a pin without an
-# access point) on a net that kept its wires; that net and every other net of
-# the pin's cell then lose their wires too, and the route starts again.
+# access point) on a net that kept its wires; that net and the other signal
+# nets of the pin's cell then lose their wires too, and the route starts
+# again. A route that ends with violations that its own passes no longer
+# reduce (run eco-03: 447 from the fourth pass to the 64th, between new
+# wires and kept ones) has the nets that its report names lose their wires,
+# and routes again. The passes stop at 24, since those 60 passes changed
+# nothing.
 set drc_report $build/6_eco_drc.rpt
+if {$mode eq "resume"} {
+  file copy -force $drc_report $build/6_eco_drc_resumed.rpt
+  progress "[clear_reported_nets $build/6_eco_drc_resumed.rpt] nets named in the last route's report lose their wires"
+}
 for {set attempt 1} {1} {incr attempt} {
   progress "detailed route, attempt $attempt"
   file delete $drc_report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 24 \
+    -verbose 1} message]
   set output [utl::teeStringEnd]
-  if {!$failed} {
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$attempt >= 4 || [llength $pins] == 0} {
+      error "eco: detailed route stopped on attempt $attempt: $message"
+    }
+    foreach {line name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+      }
+      if {$iterm eq "NULL"} {
+        error "eco: no pin $name after DRT-1231"
+      }
+      set inst [$iterm getInst]
+      set cleared 0
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
+            ([$net getSigType] ne "CLOCK" || $other eq $iterm)} {
+          odb::dbWire_destroy [$net getWire]
+          incr cleared
+        }
+      }
+      progress "DRT-1231 at $name: $cleared nets of [$inst getName] lose their wires"
+    }
+    continue
+  }
+  if {![file exists $drc_report]} {
+    error "eco: the detailed router wrote no report $drc_report"
+  }
+  set report [open $drc_report]
+  set violations [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  progress "$violations violations after detailed route, attempt $attempt"
+  if {$violations == 0} {
     break
   }
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {$attempt >= 4 || [llength $pins] == 0} {
-    error "eco: detailed route stopped on attempt $attempt: $message"
+  if {$attempt >= 4} {
+    write_db $build/6_eco_failed.odb
+    error "eco: detailed route leaves $violations violations"
   }
-  foreach {line name} $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-    }
-    if {$iterm eq "NULL"} {
-      error "eco: no pin $name after DRT-1231"
-    }
-    set inst [$iterm getInst]
-    set cleared 0
-    foreach other [$inst getITerms] {
-      set net [$other getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    progress "DRT-1231 at $name: $cleared nets of [$inst getName] lose their wires"
-  }
-}
-if {![file exists $drc_report]} {
-  error "eco: the detailed router wrote no report $drc_report"
-}
-set report [open $drc_report]
-set violations [regexp -all -line {^violation type:} [read $report]]
-close $report
-progress "$violations violations after detailed route"
-if {$violations > 0} {
-  write_db $build/6_eco_failed.odb
-  error "eco: detailed route leaves $violations violations"
+  file copy -force $drc_report $build/6_eco_drc_$attempt.rpt
+  progress "[clear_reported_nets $drc_report] nets named in the report lose their wires"
 }
 global_connect
 if {![design_is_routed -verbose]} {
@@ -388,7 +535,8 @@ report_design_area
 # the wires, and a database written after it lost M2 line ends at vias, so
 # the GDS broke V1.M2.EN.2 about 19,000 times (run signoff-02).
 source flow/names.tcl
-write_db $build/6_final.odb
+write_db $build/6_eco_$pass.odb
+file copy -force $build/6_eco_$pass.odb $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells $fillers $build/6_final.v
 write_sdc -no_timestamp $build/6_final.sdc

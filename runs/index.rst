@@ -328,3 +328,23 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - eco-03
+     - c0c10b8
+     - ECO on route-03 routing only the changed nets, func round 1 (then the resume mode)
+     - -77.6
+     - -1,365.4
+     - -22.7 (FF)
+     - \-
+     - 0
+     - \-
+     - ``eco-03.rst``
+   * - signoff-eco03
+     - c0c10b8
+     - ``--only routing,drc,lvs,antenna`` on eco-03's round 1
+     - \-
+     - \-
+     - \-
+     - \-
+     - lvs pass, 1 router marker, 6 M6/M7 width markers
+     - \-
+     - ``eco-03.rst``

@@ -66,7 +66,7 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then a func pass that repairs on extracted parasitics and routes again, `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then a func pass that repairs on parasitics extracted in a session of their own and routes the changed nets, `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, the whole sign-off run, then the project's own checks. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
