@@ -338,7 +338,7 @@ The latest sink is a table register below ``clock_buffer_entry_tap_6``. The earl
 Latency for the neighbours
 ==========================
 
-The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report of run eco-01, the layout of release 1.0. That layout is not signed off, and its GDS breaks DRC because of a fault of the ECO stage (*Release notes*, section Open items), so a new layout may move these figures by some ps.
+The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report of run eco-01, the layout of release 1.0. That layout is not signed off, and its GDS breaks DRC because of a fault of the ECO stage (*Release notes*, section Open items), so a new layout may move these figures by some ps. On the newest layout, run eco-03, the clock report of run signoff-03 gives an insertion of 351.4 ps at the slow corner (over the 350 ps limit) and 233.7 ps at the fast corner, skew 75.0 and 52.7 ps, trunk spread 18.1 and 17.6 ps, and the port registers' mean at 305.9 and 198.8 ps; its ECO rerouted the roots of two read-region taps and moved two clock drivers (*Run signoff-03* in the run records).
 
 .. list-table:: core_clk arrival at the flops in func, run eco-01, extracted
    :header-rows: 1

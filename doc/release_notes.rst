@@ -89,3 +89,15 @@ Known weaknesses
 * The ECO stage routes the whole block again rather than the changed nets alone, so its repairs do not hold. It must route incrementally, with extraction in a session of its own.
 * The shift-mode SDC views take a different reference register from sign-off, because OpenSTA passes no clock through a clock gate whose scan enable is held.
 * The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
+
+Since release 1.0
+=================
+
+No release has been made since 1.0. The ECO stage now routes only the nets that it changes and reads parasitics that a separate OpenROAD session extracts, so its database keeps the routed wires as written. Its first layout (run eco-03, sign-off run signoff-03 at commit 94dbe49) ends with ``SIGNOFF OPEN``: every failing item is on the pending list.
+
+* LVS, crossings and sdc pass. DRC is down to 6 markers and the router's rules to one, against about 31,000 markers in run signoff-02.
+* Func setup misses by 77.6 ps at the slow corner on 49 endpoints, and hold by 22.7 ps on the same buffer macro input in func and on 17 endpoints in shift. The ECO's repairs were timed without wires on the nets that they changed. The stage now estimates those nets, which has no routed result yet.
+* Three pins exceed the 320 ps slew limit at the slow corner (426.4 ps), and 20 clock pins reach 72.3 ps of slew at the typical corner against 60 ps.
+* The own clock report misses the insertion limit: 351.4 ps at the slow corner against 350 ps (348.4 ps in run eco-01).
+
+New known weakness: the ``clock_trunk`` rule draws trunk wires at twice the minimum width on M6 and M7, and the kit's rules M6.W.3 and M7.W.3 forbid an even multiple of the minimum width across a wire. Every jog of a trunk net in the non-preferred direction therefore breaks them, in release 1.0 as well, and the deck's sampled windows show only some. A width of one or three times the minimum needs a new clock stage and route.

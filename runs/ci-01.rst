@@ -58,3 +58,18 @@ routed layout and its sign-off run, passed in 12 minutes::
   PASS  constrained  19 of 19 items passed, 177 s
   check_floorplan: pass
   ci: passed in 12 minutes
+
+Runs ci-05 and ci-06 are in the run table. Run ci-07 on a fresh clone of
+commit 94dbe49, with an empty HOME, after run eco-03 and before run
+signoff-03 ended, passed in 10 minutes::
+
+  PASS  design       14 of 14 items passed, 16 s
+  PASS  bench        13 of 13 items passed, 87 s
+  PASS  coverage     3 of 3 items passed, 91 s
+  PASS  mutants      2 of 2 items passed, 198 s
+  PASS  placement    2 of 2 items passed, 13 s
+  PASS  exceptions   3 of 3 items passed, 130 s
+  PASS  constrained  19 of 19 items passed, 130 s
+  PASS  sdc          22 of 22 items passed, 133 s
+  check_floorplan: pass
+  ci: passed in 10 minutes

@@ -140,3 +140,37 @@ only some of them. This is a fault of the clock stage's rule, not of the
 ECO. It needs a width that is no even multiple (one or three times the
 minimum) and a new route of the trunk nets, and was not done in this
 session.
+
+Func round 2 (the stage of commit 02613c3, stopped)
+----------------------------------------------------
+
+Round 2 read round 1's routed database with its extracted SPEF
+(``6_eco_func2.spef``, a copy of the SPEF that round 1's session extracted
+after writing its database). Its first start stopped with ``invalid command
+name "NULL"`` when the new clock buffer's net was looked up by the name
+given to ``insert_buffer``; the net is now taken from a moved load. The
+second start stopped with RSZ-0074 under estimates from the global routes,
+the third used placement estimates::
+
+  eco func2: before: setup -77.6 ps on 49 endpoints, tns -1365.4 ps, hold -22.7 ps on 1 endpoints, 3 slew ...
+  eco func2: clock slew: clkbuf_3_3_0_clock_read_tap_6 (71.6 ps at the typical corner) moved to its 22 loads' centre at 148.0 2.0
+  eco func2: clock slew: clock_entry_13_gate_8_1_cell (72.3 ps at the typical corner), 1 of 7 loads behind a new clock buffer at 177.0 12.0
+  eco func2: after repair: setup 10.2 ps on 0 endpoints, tns 0.0 ps, hold 5.1 ps on 0 endpoints, 0 slew ...
+  eco func2: 21 cells added, 46 resized, 1 moved
+  eco func2: 197 nets lose their wires
+
+Its detailed route stopped with DRT-1231 again, on
+``u_table.entry\[116\].stored\[17\]$_DFF_P_/SE`` (both stops were on a scan
+enable pin whose net had kept its wires), and then kept 67 violations in
+two more attempts (24 Lef58EolKeepOut, 21 Short, 15 Metal Spacing, 4
+Lef58SpacingEndOfLine, 3 Lef58CutSpacingTable), the same count after 53
+reported nets had lost their wires, some of them against VDD or VSS. The
+run was stopped by its process id in the third attempt, after 65 minutes,
+so round 2's repairs have no routed result, and whether they hold once
+routed is not known. The cause of the 67 stuck violations was not traced.
+
+The Makefile runs one func round. The committed stage (estimates under the
+SPEF, the clock-slew moves, the retry loop in the session) has not run
+from start to end: round 1 above ran with commit c0c10b8's stage and the
+resume mode, and the build adopted its result with ``make -t eco views``.
+The layout that the next sign-off run judges is round 1's.

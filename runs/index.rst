@@ -348,3 +348,23 @@ reached, so the figure does not exist.
      - lvs pass, 1 router marker, 6 M6/M7 width markers
      - \-
      - ``eco-03.rst``
+   * - signoff-03
+     - 94dbe49
+     - whole sign-off run on eco-03, both modes, with the own checks (clock report fails on insertion)
+     - -77.6
+     - -1,365
+     - -22.7 (FF)
+     - 0
+     - 6 (M6/M7 width on trunk jogs), LVS pass
+     - \-
+     - ``signoff-03.rst``
+   * - ci-07
+     - 94dbe49
+     - CI on a fresh clone with an empty HOME, passed in 10 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``

@@ -2,47 +2,49 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout, run eco-01](runs/pictures/eco-01.png)
+![Routed layout, run eco-03](runs/pictures/eco-03.png)
 
-The block is **not signed off**. Release 1.0 is the layout of run eco-01 at commit b15b733: the fixed outline, 16 scan chains, port buffers on every data input, the clock tree with the table's twin gate and the mgmt delay chain, routed with no violations and then taken through the ECO stage. The whole sign-off run on it (run signoff-02) passes equivalence, gate-level simulation, the bench, coverage, mutants, placement, macros, the grid, power, IR drop, structure and the port buffers. It leaves open:
+The block is **not signed off**. The newest layout is run eco-03: run route-03's database taken through the ECO stage, which now routes only the nets that it changes and reads parasitics that a separate session extracts. The whole sign-off run on it (run signoff-03, `make signoff` at commit 94dbe49) ends with `SIGNOFF OPEN`: 23 checks pass, LVS, crossings and sdc among them, and every failing item stands under a row of [signoff/pending](signoff/pending). Still open:
 
-- slack: func setup -56.0 ps at the slow corner on 35 endpoints, func hold -22.6 ps on one macro input at the fast corner, and shift hold and removal misses of 0.7 to 22.6 ps on 19 endpoints at the fast corner;
-- electrical: 2 pins over the slew limit at the slow corner (377.5 ps against 320 ps) and 18 at the fast corner (324 ps);
-- clocks: 22 of 14,073 clock pins over the 60 ps clock slew limit at the typical corner, worst 62.7 ps;
-- drc, lvs and routing: the ECO stage wrote its database after extracting parasitics, and extraction re-encodes the wires, so the GDS lost M2 line ends at vias (V1.M2.EN.2 19,374 times). The stage now writes its database first, and has not been run again since;
-- crossings and sdc failed in signoff-02 on the scan ports' func budget. The configuration now gives it, with a crossing entry for the mgmt chain's output, and both passed in the release run on the same build (SIGNOFF FAIL, 23 passed, see [runs/release-1.0.rst](runs/release-1.0.rst)).
+- slack: func setup -77.6 ps at the slow corner on 49 endpoints, and hold -22.7 ps at one buffer macro input at the fast corner, in func and on 17 endpoints in shift. The ECO's repairs met their margins in a view in which the nets that they changed had no wires. The stage now estimates those nets under the extracted parasitics, but that has no routed result yet;
+- electrical: 3 pins over the 320 ps slew limit at the slow corner (426.4 ps) and 1 at the fast corner (345.3 ps);
+- clocks: 20 clock pins over 60 ps at the typical corner, worst 72.3 ps, after the ECO made two clock drivers larger and legalisation moved them away from their loads;
+- drc: 6 markers of M6.W.3 and M7.W.3 on short jogs of the clock trunk nets, which the trunk's rule draws at twice the minimum width. The rule forbids an even multiple, so every such jog breaks it, and the deck's sampled windows show only some of them;
+- routing: one spacing marker on M6 beside the trunk net `control_clock`;
+- the own clock report: insertion 351.4 ps at the slow corner against 350 ps (348.4 ps in run eco-01).
 
-The mgmt tree now clocks with the core registers in shift, so signoff-01's shift hold miss of 285.9 ps on 251 endpoints is gone. [signoff/pending](signoff/pending) lists every open item with its figure and cause, and [doc/release_notes.rst](doc/release_notes.rst) the state of the release.
+Release 1.0 is still the layout of run eco-01 at commit b15b733, whose GDS breaks DRC and LVS ([doc/release_notes.rst](doc/release_notes.rst)). No release has been made from run eco-03.
 
 ## Targets and results
 
-Every figure comes from run signoff-02 or from the project's own checks that the same ``make signoff`` ran on run eco-01's layout, at commit b15b733, with the RTL frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
+Every figure comes from run signoff-03 or from the project's own checks that the same `make signoff` ran on run eco-03's layout, at commit 94dbe49, with the RTL frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-02, `test=workload` | met |
-| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-02, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | signoff-02, eco-01 (`scripts/read_latency.py`) | met |
-| Setup, both modes | closed | func -56.0 ps at the slow corner, 35 endpoints | signoff-02 | open |
-| Hold, both modes | closed | func -22.6 ps at the fast corner, 1 endpoint; shift -22.6 ps, 19 endpoints | signoff-02 | open |
-| core_clk insertion delay | at most 350 ps | 348.4 ps slow, 230.8 ps fast, extracted | eco-01 (`scripts/clock_report.tcl`) | met |
-| core_clk skew | at most 80 ps | 73.9 ps slow, 51.5 ps fast | eco-01 | met |
-| Regional trunks within 30 ps | 30 ps | 19.5 ps slow, 13.5 ps fast | eco-01 | met |
-| Port registers from the mean arrival | 35 ps | 30.6 ps slow, 18.7 ps fast | eco-01 | met |
-| Mgmt tree from the core mean in shift | 35 ps | +17.5 ps slow, -10.0 ps fast | eco-01 | met |
-| core_clk flops behind a regional gate | at least 90% | 99.0% | eco-01 | met |
-| SLVT share of cells | at most 32% | 15.0% | eco-01 | met |
-| Clock-pin slew, typical corner | at most 60 ps | 62.7 ps, 22 of 12,713 pins over | signoff-02 | open |
-| Slew, all pins | at most 320 ps | 377.5 ps, 2 pins at the slow corner, 18 at the fast corner | signoff-02 | open |
-| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-02 | met |
+| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-03, `test=workload` | met |
+| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-03, `test=workload` | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | signoff-03, eco-03 (`scripts/read_latency.py`) | met |
+| Setup, both modes | closed | func -77.6 ps at the slow corner, 49 endpoints; typical +106.3 ps, fast +157.4 ps | signoff-03 | open |
+| Hold, both modes | closed | func -22.7 ps at the fast corner, 1 endpoint; shift -22.7 ps, 17 endpoints | signoff-03 | open |
+| core_clk insertion delay | at most 350 ps | 351.4 ps slow, 233.7 ps fast, extracted | eco-03 (`scripts/clock_report.tcl`) | missed |
+| core_clk skew | at most 80 ps | 75.0 ps slow, 52.7 ps fast | eco-03 | met |
+| Regional trunks within 30 ps | 30 ps | 18.1 ps slow, 17.6 ps fast | eco-03 | met |
+| Port registers from the mean arrival | 35 ps | 29.2 ps slow, 17.6 ps fast | eco-03 | met |
+| Mgmt tree from the core mean in shift | 35 ps | +13.1 ps slow, -13.7 ps fast | eco-03 | met |
+| core_clk flops behind a regional gate | at least 90% | 99.0% | eco-03 | met |
+| SLVT share of cells | at most 32% | 15.0% | eco-03 | met |
+| Clock-pin slew, typical corner | at most 60 ps | 72.3 ps, 20 of 12,713 pins over | signoff-03 | open |
+| Slew, all pins | at most 320 ps | 426.4 ps, 3 pins at the slow corner, 1 at the fast corner | signoff-03 | open |
+| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-03 | met |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos | place-04 (`scripts/check_floorplan.tcl`) | met |
-| Final utilization | no limit | 60.6% outside the macros and halos | eco-01 (`scripts/utilization.tcl`) | reported |
-| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-02 | met (estimate, macros by their stated power) |
-| Power, workload | reported | 126.2 mW | signoff-02 | reported (estimate) |
-| DRC, LVS and routing rules | no error beyond a stock block's | fail, wires re-encoded by extraction before the ECO wrote the database | signoff-02 | open |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | eco-01 (`scripts/scan_shift.py`) | met |
-| Mutants caught | 85% and 70% | 100% and 100% | signoff-02 | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-02 | met |
+| Final utilization | no limit | 60.6% outside the macros and halos | eco-03 (`scripts/utilization.tcl`) | reported |
+| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-03 | met (estimate, macros by their stated power) |
+| Power, workload | reported | 126.2 mW | signoff-03 | reported (estimate) |
+| LVS | clean | pass | signoff-03 | met |
+| DRC and routing rules | no error beyond a stock block's | 6 M6/M7 width markers on trunk jogs, 1 router spacing marker | signoff-03 | open |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | eco-03 (`scripts/scan_shift.py`) | met |
+| Mutants caught | 85% and 70% | 100% and 100% | signoff-03 | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-03 | met |
 
 ## Using the repository
 
