@@ -285,16 +285,20 @@ if {$mode ne "resume"} {
   # the nets that they change
   global_route -start_incremental
 
-  # Estimate every net from placement, then read the extracted wires over
-  # them, so that the repairs time the nets that they change from estimated
-  # wires and every other net from its routed wires. Without the estimate a
-  # changed net had no wire at all in the repairs' view: run eco-03
-  # repaired to +10.0 ps setup and measured -77.6 ps once routed. Estimates
-  # from the global routes stopped repair_design with RSZ-0074 (a route to
-  # 3 of a net's 4 pins), as incremental global routing in a new session
-  # does not reach every pin of a routed net.
-  estimate_parasitics -placement
-  read_routed $build/6_eco_$pass.spef
+  # In func, estimate every net from placement, then read the extracted
+  # wires over them, so that the repairs time the nets that they change
+  # from estimated wires and every other net from its routed wires. Without
+  # the estimate a changed net had no wire at all in the repairs' view: run
+  # eco-03 repaired to +10.0 ps setup and measured -77.6 ps once routed.
+  # Estimates from the global routes stopped repair_design with RSZ-0074 (a
+  # route to 3 of a net's 4 pins), as incremental global routing in a new
+  # session does not reach every pin of a routed net. The shift pass keeps
+  # the SPEF alone: with the estimate, its hold repair after the mgmt chain
+  # trim stopped with EST-0104 (inconsistent parasitics state).
+  if {$mode ne "shift"} {
+    estimate_parasitics -placement
+    read_routed $build/6_eco_$pass.spef
+  }
 
   if {$mode eq "shift"} {
     # Trim the mgmt delay chain, then repair hold in shift with a margin of

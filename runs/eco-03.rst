@@ -174,3 +174,11 @@ SPEF, the clock-slew moves, the retry loop in the session) has not run
 from start to end: round 1 above ran with commit c0c10b8's stage and the
 resume mode, and the build adopted its result with ``make -t eco views``.
 The layout that the next sign-off run judges is round 1's.
+
+A run of the committed stage from start to end (build/ect4, commit
+3a14387) stopped in its shift pass after 7 minutes: with the placement
+estimate under the SPEF, ``repair_timing -hold`` after the mgmt chain trim
+gave ``[ERROR EST-0104] inconsistent parasitics state``. The shift pass
+therefore keeps the SPEF alone, as in round 1, and only the func rounds
+estimate, as in round 2, which repaired without error. The stage with that
+change has not run from start to end either.
