@@ -73,3 +73,17 @@ signoff-03 ended, passed in 10 minutes::
   PASS  sdc          22 of 22 items passed, 133 s
   check_floorplan: pass
   ci: passed in 10 minutes
+
+Run ci-08 on a fresh clone of commit a1bb7d7, with an empty HOME, passed in
+9 minutes::
+
+  PASS  design       14 of 14 items passed, 16 s
+  PASS  bench        13 of 13 items passed, 76 s
+  PASS  coverage     3 of 3 items passed, 87 s
+  PASS  mutants      2 of 2 items passed, 178 s
+  PASS  placement    2 of 2 items passed, 16 s
+  PASS  exceptions   3 of 3 items passed, 126 s
+  PASS  constrained  19 of 19 items passed, 127 s
+  PASS  sdc          22 of 22 items passed, 129 s
+  check_floorplan: pass
+  ci: passed in 9 minutes

@@ -182,3 +182,19 @@ gave ``[ERROR EST-0104] inconsistent parasitics state``. The shift pass
 therefore keeps the SPEF alone, as in round 1, and only the func rounds
 estimate, as in round 2, which repaired without error. The stage with that
 change has not run from start to end either.
+
+With that change, the whole stage was started again in build/ect4 (commit
+a1bb7d7). Its shift pass gave the same figures as round 1's (+3 chain
+buffers, 49 hold buffers, hold +3.3 ps, 98 nets unrouted), and its func
+round repaired with the placement estimate without error::
+
+  eco func1: clock slew: clkbuf_3_3_0_clock_read_tap_6 (61.3 ps at the typical corner) moved to its 22 loads' centre at 148.0 2.0
+  eco func1: clock slew: clock_entry_13_gate_8_1_cell (59.9 ps at the typical corner), 1 of 7 loads behind a new clock buffer at 177.0 12.0
+  eco func1: slew: net8521, 58 of 116 loads behind a new buffer at 207.2675 63.4825
+  eco func1: after repair: setup 9.6 ps on 0 endpoints, tns 0.0 ps, hold 5.0 ps on 0 endpoints, 0 slew and 0 capacitance violations
+  eco func1: 128 cells added, 143 resized, 1 moved
+  eco func1: 681 nets lose their wires
+
+It was stopped by its process id at the start of its detailed route, 24
+minutes in, because the session's time was running out, so this stage too
+has no routed result.

@@ -368,3 +368,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - ci-08
+     - a1bb7d7
+     - CI on a fresh clone with an empty HOME, passed in 9 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
