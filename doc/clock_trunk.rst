@@ -92,7 +92,7 @@ Mgmt delay chain              BUFx4f_ASAP7_75t_SL                     18 in run 
 Leaf trees                    BUFx4f, BUFx6f, BUFx8, BUFx12f (SLVT)   root buffer BUFx12f_ASAP7_75t_SL
 ============================  ======================================  ================================================
 
-The trunk nets carry the non-default rule ``clock_trunk``, which doubles the width and the spacing on M6 and M7 (0.064 um each). They run from the root mux output through the gates, the twin, the ungated head and the spine to the tap outputs. The leaf trees are built with ``-apply_ndr none``, and the entry gate outputs, the trims and the mgmt chain use the default rule too. The trunk cells are set FIRM after legalization, and later detailed placement leaves them where the stage put them.
+The trunk nets carry the non-default rule ``clock_trunk``, which triples the width (0.096 um) and doubles the spacing (0.064 um) on M6 and M7. Until run cts-15 it doubled the width too, and a wire of twice the minimum width broke the kit's rule against M6 and M7 edges of an even multiple of the minimum width at every short piece and jog (M6.W.3 and M7.W.3 in run signoff-eco03). They run from the root mux output through the gates, the twin, the ungated head and the spine to the tap outputs. The leaf trees are built with ``-apply_ndr none``, and the entry gate outputs, the trims and the mgmt chain use the default rule too. The trunk cells are set FIRM after legalization, and later detailed placement leaves them where the stage put them.
 
 The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes the nets that it changes with the same ranges.
 

@@ -312,13 +312,18 @@ foreach inst [concat [list $mux] $trunk_cells] {
   $inst setPlacementStatus FIRM
 }
 
-# Route the trunk at double width and spacing on M6 and M7
+# Route the trunk at three times the minimum width and twice the minimum
+# spacing on M6 and M7. The kit forbids an M6 or M7 edge whose length is an
+# even multiple of the minimum width, and a wire at twice that width broke
+# the rule at the end of every short piece and jog (M6.W.3 and M7.W.3 in run
+# signoff-eco03). At three times the width, a piece between tracks two
+# minimum widths apart measures an odd multiple.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach name {M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths $name [expr {3.0 * [$layer getWidth] / $dbu}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

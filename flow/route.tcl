@@ -108,8 +108,13 @@ if {[grt::have_routes]} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   global_route -start_incremental
-  if {![info exists ::env(ECT_SKIP_SETUP_REPAIR)] || !$::env(ECT_SKIP_SETUP_REPAIR)} {
-    repair_timing -setup -setup_margin 10 -verbose
+  set setup_repair [expr {![info exists ::env(ECT_SKIP_SETUP_REPAIR)] || !$::env(ECT_SKIP_SETUP_REPAIR)}]
+  # Run route-03 repaired to +10.1 ps with a 10 ps margin, read -40.0 ps once
+  # the hold repair, legalisation and the incremental global route had run,
+  # and -72.4 ps routed and extracted. The margin is 30 ps, and a second
+  # repair below works on the legalized cells and their new routes.
+  if {$setup_repair} {
+    repair_timing -setup -setup_margin 30 -verbose
   } else {
     puts "route: setup repair skipped by ECT_SKIP_SETUP_REPAIR"
   }
@@ -123,6 +128,23 @@ if {[grt::have_routes]} {
   detailed_placement
   check_placement
   global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing.rpt
+
+  # Repair setup again on the legalized cells and the routes of the changed
+  # nets, then hold misses that it made
+  if {$setup_repair} {
+    puts "route: repair timing, second pass"
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 20 -verbose
+    if {$::clock_tree_built} {
+      repair_timing -hold -hold_margin 0 -setup_margin 0 -verbose
+    }
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_report_file $build/5_1_congestion_repair_timing2.rpt
+  }
 
   # Report timing at global route
   global_connect
