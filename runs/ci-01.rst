@@ -87,3 +87,17 @@ Run ci-08 on a fresh clone of commit a1bb7d7, with an empty HOME, passed in
   PASS  sdc          22 of 22 items passed, 129 s
   check_floorplan: pass
   ci: passed in 9 minutes
+
+Run ci-09 on a fresh clone of commit b0a496c, with an empty HOME, while
+run route-04 routed, passed in 9 minutes::
+
+  PASS  design       14 of 14 items passed, 15 s
+  PASS  bench        13 of 13 items passed, 86 s
+  PASS  coverage     3 of 3 items passed, 96 s
+  PASS  mutants      2 of 2 items passed, 197 s
+  PASS  placement    2 of 2 items passed, 12 s
+  PASS  exceptions   3 of 3 items passed, 111 s
+  PASS  constrained  19 of 19 items passed, 111 s
+  PASS  sdc          22 of 22 items passed, 114 s
+  check_floorplan: pass
+  ci: passed in 9 minutes

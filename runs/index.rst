@@ -378,3 +378,33 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - cts-15
+     - b0a496c
+     - clock tree of cts-14 with the trunk rule at three times the minimum width
+     - +0.6
+     - 0.0
+     - +9.9
+     - \-
+     - \-
+     - 15,132
+     - ``route-04.rst``
+   * - ci-09
+     - b0a496c
+     - CI on a fresh clone with an empty HOME, passed in 9 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
+   * - route-04
+     - b0a496c
+     - detailed route of cts-15, 0 violations, setup repaired twice at global route
+     - +23.1 (global route); -25.3 (extracted, after the ECO's shift pass)
+     - 0.0 (global route); -356.0 (extracted)
+     - -0.1 (global route); -14.3 (FF, extracted)
+     - 0
+     - 0
+     - 15,187
+     - ``route-04.rst``
