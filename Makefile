@@ -151,9 +151,11 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 # constraints, since one OpenSTA session holds one mode. Each pass reads the
 # parasitics of its input from a session of its own, and each func round
 # measures the clock-pin slew at the typical corner in another, then routes
-# the changed nets in detail. A second func round, which would repair on
-# the first one's routed wires, is left out: in run eco-03 its detailed
-# route kept 67 violations through three attempts.
+# every signal net but the clock nets again in detail from its guides,
+# since routing only the changed nets did not converge (runs eco-03 and
+# eco-05). A second func round, which would repair on the first one's
+# routed wires, is left out: in run eco-03 its detailed route kept 67
+# violations through three attempts.
 ECO_EXTRACT = $(STAGE_ENV) ECT_EXTRACT_DB=$(BUILD)/$(1) ECT_EXTRACT_SPEF=$(BUILD)/$(2)
 define eco_func_round
 	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2)_extract.log

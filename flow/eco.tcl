@@ -465,25 +465,43 @@ proc clear_reported_nets {report_file} {
   return $cleared
 }
 
-# Route in detail. The router can stop with DRT-1231 (a pin without an
-# access point) on a net that kept its wires; that net and the other signal
-# nets of the pin's cell then lose their wires too, and the route starts
-# again. A route that ends with violations that its own passes no longer
-# reduce (run eco-03: 447 from the fourth pass to the 64th, between new
-# wires and kept ones) has the nets that its report names lose their wires,
-# and routes again. The passes stop at 24, since those 60 passes changed
-# nothing.
+# Take the wires off every signal net that is not a clock net, so that the
+# detailed router routes them all again from their guides. Routing only the
+# changed nets did not converge: run eco-03 kept 447 violations from the
+# fourth pass to the 64th, and run eco-05 3,692 from the fourth pass to the
+# 24th, and again about 4,000 after the nets that the report named lost
+# their wires, each between a new wire and a kept one. Clock nets keep their
+# wires, since a new clock wire moves the arrivals (run eco-03 rerouted two
+# tap roots so).
+proc clear_signal_wires {} {
+  set cleared 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  return $cleared
+}
+
+# Route in detail. A resumed pass routes the nets that the last report
+# named; any other pass routes every signal net again. The router can stop
+# with DRT-1231 (a pin without an access point) on a net that kept its
+# wires; that net and the other signal nets of the pin's cell then lose
+# their wires too, and the route starts again.
 set drc_report $build/6_eco_drc.rpt
 if {$mode eq "resume"} {
   file copy -force $drc_report $build/6_eco_drc_resumed.rpt
   progress "[clear_reported_nets $build/6_eco_drc_resumed.rpt] nets named in the last route's report lose their wires"
+} else {
+  progress "[clear_signal_wires] signal nets lose their wires"
 }
 for {set attempt 1} {1} {incr attempt} {
   progress "detailed route, attempt $attempt"
   file delete $drc_report
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -droute_end_iter 24 \
-    -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {$failed} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
@@ -522,12 +540,8 @@ for {set attempt 1} {1} {incr attempt} {
   if {$violations == 0} {
     break
   }
-  if {$attempt >= 4} {
-    write_db $build/6_eco_failed.odb
-    error "eco: detailed route leaves $violations violations"
-  }
-  file copy -force $drc_report $build/6_eco_drc_$attempt.rpt
-  progress "[clear_reported_nets $drc_report] nets named in the report lose their wires"
+  write_db $build/6_eco_failed.odb
+  error "eco: detailed route leaves $violations violations; ECT_ECO_MODE=resume routes the nets that its report names"
 }
 global_connect
 if {![design_is_routed -verbose]} {
