@@ -408,3 +408,33 @@ reached, so the figure does not exist.
      - 0
      - 15,187
      - ``route-04.rst``
+   * - signoff-route04
+     - b0a496c
+     - ``--only routing,drc`` on route-04 as routed, without the ECO
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 judged markers, 0 router violations (only the stale pending rows fail)
+     - \-
+     - ``route-04.rst``
+   * - eco-04
+     - a1bb7d7
+     - ECO func round on route-03, 4 threads; stopped in its detailed route
+     - +9.6 (own view)
+     - \-
+     - +5.0 (own view)
+     - \-
+     - \-
+     - \-
+     - ``eco-05.rst``
+   * - eco-05
+     - b0a496c
+     - ECO on route-04 by ``make views``; route of the 375 changed nets stuck at 3,692 violations, stopped in attempt 4
+     - -25.3 before, +10.1 (own view)
+     - -356.0 before
+     - -14.3 (FF) before, +5.1 (own view)
+     - \-
+     - 3,692 router violations
+     - \-
+     - ``eco-05.rst``

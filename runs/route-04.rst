@@ -92,3 +92,30 @@ worst setup path runs from ``u_wr_path.in_data[65]`` to
 of the macro ``u_buffer.ram[7]`` (``wdata_in[0]``), whose clock pin
 arrives 46 ps after that of the register that feeds it at the fast
 corner.
+
+Run signoff-route04: DRC and router rules on the routed database
+---------------------------------------------------------------
+
+Route-04's database as it stands, with fillers and without the ECO, was
+streamed by ``flow/final.tcl`` into a build folder of its own and judged by
+``signoff run signoff/ect.toml --only routing,drc`` at commit b0a496c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run signoff-eco03 (eco-03)
+     - Run signoff-route04
+   * - drc, judged rules
+     - 2 M6.W.3 and 4 M7.W.3 on trunk jogs
+     - 0 (258 rules, 58 of 288 windows; 31,428 markers in 14 rules that stock blocks break too, not judged)
+   * - routing
+     - 1 Metal_Spacing on M6 beside ``control_clock``
+     - 0 violations, 0 shorts, 0 of 81,985 nets open, nothing above M7
+   * - gds
+     - 0 missing, 0 differing
+     - 0 missing, 0 differing
+
+Both checks failed only on their pending rows ``ect:drc`` and
+``ect:routing``, under which nothing failed. The windows are a sample: the
+other 230 windows were not checked.
