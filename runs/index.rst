@@ -438,3 +438,23 @@ reached, so the figure does not exist.
      - 3,692 router violations
      - \-
      - ``eco-05.rst``
+   * - signoff-04
+     - b0a496c
+     - whole sign-off run on route-04 as routed, without the ECO, not recorded (FAIL: stale pending rows, record)
+     - -25.3
+     - -357
+     - -3.7 (FF); shift -40.7 (FF)
+     - 0
+     - 0 judged markers, LVS pass
+     - 15,187 (route-04)
+     - ``signoff-04.rst``
+   * - eco-06
+     - e277d8b
+     - ECO func round on route-04 with every signal net but the clocks routed again; 0 router violations
+     - -37.6 (extracted by the stage)
+     - -477.7
+     - +1.6 (FF)
+     - \-
+     - 0 router violations
+     - 15,206
+     - ``eco-06.rst``

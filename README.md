@@ -2,49 +2,48 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout, run eco-03](runs/pictures/eco-03.png)
+![Routed layout, run route-04](runs/pictures/signoff-04.png)
 
-The block is **not signed off**. The newest layout is run eco-03: run route-03's database taken through the ECO stage, which now routes only the nets that it changes and reads parasitics that a separate session extracts. The whole sign-off run on it (run signoff-03, `make signoff` at commit 94dbe49) ends with `SIGNOFF OPEN`: 23 checks pass, LVS, crossings and sdc among them, and every failing item stands under a row of [signoff/pending](signoff/pending). Still open:
+The block is **not signed off**. The newest whole sign-off run is run signoff-04, on run route-04's routed database without the ECO stage (commit b0a496c, `signoff run` on a build folder of its own, not recorded). Route-04 draws the clock trunk at three times the minimum width, which clears the M6/M7 width markers, and repairs setup twice at global route. signoff-04 passes 23 checks, DRC, the router's rules and LVS among them; it fails `routing` and `drc` only on their pending rows, since removed, and `record` on the setup figure, which differs from the recorded run signoff-03. Still open, each under a row of [signoff/pending](signoff/pending):
 
-- slack: func setup -77.6 ps at the slow corner on 49 endpoints, and hold -22.7 ps at one buffer macro input at the fast corner, in func and on 17 endpoints in shift. The ECO's repairs met their margins in a view in which the nets that they changed had no wires. The stage now estimates those nets under the extracted parasitics, but that has no routed result yet;
-- electrical: 3 pins over the 320 ps slew limit at the slow corner (426.4 ps) and 1 at the fast corner (345.3 ps);
-- clocks: 20 clock pins over 60 ps at the typical corner, worst 72.3 ps, after the ECO made two clock drivers larger and legalisation moved them away from their loads;
-- drc: 6 markers of M6.W.3 and M7.W.3 on short jogs of the clock trunk nets, which the trunk's rule draws at twice the minimum width. The rule forbids an even multiple, so every such jog breaks it, and the deck's sampled windows show only some of them;
-- routing: one spacing marker on M6 beside the trunk net `control_clock`;
-- the own clock report: insertion 351.4 ps at the slow corner against 350 ps (348.4 ps in run eco-01).
+- slack: func setup -25.3 ps at the slow corner on 37 endpoints (-77.6 ps on 49 in signoff-03), func hold -3.7 ps at the fast corner on 8 endpoints, and in shift, before the ECO's trim of the mgmt tree, hold -40.7 ps on 27 endpoints and removal -17.6 ps at `u_mgmt_reset_sync`;
+- electrical: 6 pins over the 320 ps slew limit at the slow corner (353.5 ps) and 53 at the fast corner (340.1 ps);
+- clocks: 8 clock pins over 60 ps at the typical corner, worst 61.1 ps.
 
-Release 1.0 is still the layout of run eco-01 at commit b15b733, whose GDS breaks DRC and LVS ([doc/release_notes.rst](doc/release_notes.rst)). No release has been made from run eco-03.
+The ECO stage on route-04 is run eco-06 (see [runs/eco-06.rst](runs/eco-06.rst)); its layout has had no sign-off run. The own clock report on route-04 passes insertion (347.4 ps against 350) and misses the mgmt tree's offset in shift at the fast corner (-38.4 ps against 35), which the ECO's shift pass trims.
+
+Release 1.0 is still the layout of run eco-01 at commit b15b733, whose GDS breaks DRC and LVS ([doc/release_notes.rst](doc/release_notes.rst)). No release has been made since.
 
 ## Targets and results
 
-Every figure comes from run signoff-03 or from the project's own checks that the same `make signoff` ran on run eco-03's layout, at commit 94dbe49, with the RTL frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
+Figures come from run signoff-04 and the own clock report on run route-04's layout (commit b0a496c), and, where the Run column says so, from run signoff-03 and the own checks on run eco-03's layout (commit 94dbe49). The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-03, `test=workload` | met |
-| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-03, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | signoff-03, eco-03 (`scripts/read_latency.py`) | met |
-| Setup, both modes | closed | func -77.6 ps at the slow corner, 49 endpoints; typical +106.3 ps, fast +157.4 ps | signoff-03 | open |
-| Hold, both modes | closed | func -22.7 ps at the fast corner, 1 endpoint; shift -22.7 ps, 17 endpoints | signoff-03 | open |
-| core_clk insertion delay | at most 350 ps | 351.4 ps slow, 233.7 ps fast, extracted | eco-03 (`scripts/clock_report.tcl`) | missed |
-| core_clk skew | at most 80 ps | 75.0 ps slow, 52.7 ps fast | eco-03 | met |
-| Regional trunks within 30 ps | 30 ps | 18.1 ps slow, 17.6 ps fast | eco-03 | met |
-| Port registers from the mean arrival | 35 ps | 29.2 ps slow, 17.6 ps fast | eco-03 | met |
-| Mgmt tree from the core mean in shift | 35 ps | +13.1 ps slow, -13.7 ps fast | eco-03 | met |
-| core_clk flops behind a regional gate | at least 90% | 99.0% | eco-03 | met |
-| SLVT share of cells | at most 32% | 15.0% | eco-03 | met |
-| Clock-pin slew, typical corner | at most 60 ps | 72.3 ps, 20 of 12,713 pins over | signoff-03 | open |
-| Slew, all pins | at most 320 ps | 426.4 ps, 3 pins at the slow corner, 1 at the fast corner | signoff-03 | open |
-| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-03 | met |
+| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-04, `test=workload` | met |
+| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-04, `test=workload` | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench (signoff-04), 5 cycles at the ports of eco-03's routed netlist | signoff-04, eco-03 (`scripts/read_latency.py`) | met |
+| Setup, both modes | closed | func -25.3 ps at the slow corner, 37 endpoints; typical +110.7 ps, fast +161.3 ps; shift passes | signoff-04 (no ECO) | open |
+| Hold, both modes | closed | func -3.7 ps at the fast corner, 8 endpoints; shift -40.7 ps, 27 endpoints, and removal -17.6 ps, before the ECO's mgmt tree trim | signoff-04 (no ECO) | open |
+| core_clk insertion delay | at most 350 ps | 347.4 ps slow, 229.2 ps fast, extracted | route-04 (`scripts/clock_report.tcl`) | met |
+| core_clk skew | at most 80 ps | 75.6 ps slow, 51.1 ps fast | route-04 | met |
+| Regional trunks within 30 ps | 30 ps | 24.2 ps slow, 26.0 ps fast | route-04 | met |
+| Port registers from the mean arrival | 35 ps | 32.0 ps slow, 18.9 ps fast | route-04 | met |
+| Mgmt tree from the core mean in shift | 35 ps | -28.1 ps slow, -38.4 ps fast before the ECO's trim (+13.1 and -13.7 ps after it in eco-03) | route-04 | missed before the ECO |
+| core_clk flops behind a regional gate | at least 90% | 99.0% | route-04 | met |
+| SLVT share of cells | at most 32% | 14.9% | route-04 | met |
+| Clock-pin slew, typical corner | at most 60 ps | 61.1 ps, 8 of 12,713 pins over | signoff-04 | open |
+| Slew, all pins | at most 320 ps | 353.5 ps, 6 pins at the slow corner, 53 at the fast corner | signoff-04 (no ECO) | open |
+| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-04 | met |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos | place-04 (`scripts/check_floorplan.tcl`) | met |
 | Final utilization | no limit | 60.6% outside the macros and halos | eco-03 (`scripts/utilization.tcl`) | reported |
-| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-03 | met (estimate, macros by their stated power) |
-| Power, workload | reported | 126.2 mW | signoff-03 | reported (estimate) |
-| LVS | clean | pass | signoff-03 | met |
-| DRC and routing rules | no error beyond a stock block's | 6 M6/M7 width markers on trunk jogs, 1 router spacing marker | signoff-03 | open |
+| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-04 | met (estimate, macros by their stated power) |
+| Power, workload | reported | 126.2 mW | signoff-04 | reported (estimate) |
+| LVS | clean | pass | signoff-04 | met |
+| DRC and routing rules | no error beyond a stock block's | 0 judged markers in 58 of 288 windows, 0 router violations | signoff-04 | met on route-04; the ECO's layout not checked |
 | Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | eco-03 (`scripts/scan_shift.py`) | met |
-| Mutants caught | 85% and 70% | 100% and 100% | signoff-03 | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-03 | met |
+| Mutants caught | 85% and 70% | 100% and 100% | signoff-04 | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-04 | met |
 
 ## Using the repository
 
@@ -68,7 +67,7 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then a func pass that repairs on parasitics extracted in a session of their own and routes the changed nets, `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then a func pass that repairs on parasitics extracted in a session of their own and routes every signal net except the clock nets again from its guides, `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, the whole sign-off run, then the project's own checks. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
