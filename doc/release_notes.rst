@@ -93,11 +93,13 @@ Known weaknesses
 Since release 1.0
 =================
 
-No release has been made since 1.0. The ECO stage now routes only the nets that it changes and reads parasitics that a separate OpenROAD session extracts, so its database keeps the routed wires as written. Its first layout (run eco-03, sign-off run signoff-03 at commit 94dbe49) ends with ``SIGNOFF OPEN``: every failing item is on the pending list.
+No release has been made since 1.0. The newest layout is run eco-06: the clock stage draws the trunk at three times the minimum width on M6 and M7 (run cts-15), the routing stage repairs setup twice at global route (run route-04), and the ECO stage repairs on parasitics that a separate OpenROAD session extracts and then routes every signal net except the clock nets again from its guides, since routing only the changed nets, which the known weaknesses of release 1.0 ask for, did not converge (runs eco-03 and eco-05). Its sign-off run, run signoff-05, ends with ``SIGNOFF FAIL`` on the router's rules, which had no pending row at that commit.
 
-* LVS, crossings and sdc pass. DRC is down to 6 markers and the router's rules to one, against about 31,000 markers in run signoff-02.
-* Func setup misses by 77.6 ps at the slow corner on 49 endpoints, and hold by 22.7 ps on the same buffer macro input in func and on 17 endpoints in shift. The ECO's repairs were timed without wires on the nets that they changed. The stage now estimates those nets, which has no routed result yet.
-* Three pins exceed the 320 ps slew limit at the slow corner (426.4 ps), and 20 clock pins reach 72.3 ps of slew at the typical corner against 60 ps.
-* The own clock report misses the insertion limit: 351.4 ps at the slow corner against 350 ps (348.4 ps in run eco-01).
+* DRC, LVS, the electrical limits, crossings and sdc pass. The trunk's M6/M7 width markers of run signoff-03 are gone.
+* The router's rules fail: 129 spacing markers on M6 and M7, nearly all between signal wires that the ECO routed again and the kept wires of the clock trunk. Run signoff-04 found none on route-04, where both were routed in one session. The cause was not traced.
+* Func hold passes. Func setup misses by 37.6 ps at the slow corner on 28 endpoints, on the table's read selection (``u_flow.head_read_address`` to ``u_table.head``). The repairs met +10.1 ps in their own view, and the route of every net moved the paths by more than that margin.
+* In shift, hold misses by 3.0 ps on 3 endpoints at the fast corner (``mc_rd_data[546]`` into ``u_ingress.line[546]``), and removal by 1.4 ps at ``u_core_reset_sync``.
+* One clock pin reaches 60.7 ps of slew at the typical corner against 60 ps.
+* Every own clock check passes: insertion 348.3 ps at the slow corner against 350 ps.
 
-New known weakness: the ``clock_trunk`` rule draws trunk wires at twice the minimum width on M6 and M7, and the kit's rules M6.W.3 and M7.W.3 forbid an even multiple of the minimum width across a wire. Every jog of a trunk net in the non-preferred direction therefore breaks them, in release 1.0 as well, and the deck's sampled windows show only some. A width of one or three times the minimum needs a new clock stage and route.
+Known weakness, fixed since release 1.0 and not yet released: the ``clock_trunk`` rule drew trunk wires at twice the minimum width on M6 and M7, and the kit's rules M6.W.3 and M7.W.3 forbid an edge of an even multiple of the minimum width. Every short piece and jog of a trunk net broke them, in release 1.0 as well. The rule now draws three times the minimum width (runs cts-15 and route-04).

@@ -53,3 +53,13 @@ and an OA211x2 (169 ps) to ``u_table.head[0]``, and its capture clock
 arrives 46 ps before its launch clock (269.5 against 315.5 ps). That path
 is the table's read selection, whose fanout is architectural; no useful
 skew or restructuring was tried.
+
+The own clock report on the final database (``scripts/clock_report.tcl``)
+passes every item: insertion 348.3 ps slow and 229.8 ps fast (limit 350),
+skew 75.3 and 50.9 ps, trunk spread 24.7 and 26.8 ps, port registers 31.7
+and 18.8 ps from the mean, the mgmt tree in shift +13.9 ps slow and -12.7
+ps fast from the core registers' mean (the shift pass's trim), gated share
+99.0%, SLVT share 14.9%. ``flow/eco_clock_slew.tcl`` on the final database
+and its extraction, with a 60 ps target, found one clock pin at 60.7 ps at
+the typical corner, behind ``clock_entry_13_gate_8_1_cell``, whose far load
+the round had given a clock buffer.

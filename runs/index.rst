@@ -458,3 +458,13 @@ reached, so the figure does not exist.
      - 0 router violations
      - 15,206
      - ``eco-06.rst``
+   * - signoff-05
+     - cbd2dbd
+     - whole sign-off run on eco-06 (recorded) beside ``make own-checks``; every own check passes
+     - -37.6
+     - -478
+     - func pass; shift -3.0 (FF)
+     - 0
+     - DRC 0 judged markers; 129 router spacing markers beside the trunk; LVS pass
+     - 15,206
+     - ``signoff-05.rst``

@@ -2,48 +2,46 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout, run route-04](runs/pictures/signoff-04.png)
+![Routed layout, run eco-06](runs/pictures/signoff-05.png)
 
-The block is **not signed off**. The newest whole sign-off run is run signoff-04, on run route-04's routed database without the ECO stage (commit b0a496c, `signoff run` on a build folder of its own, not recorded). Route-04 draws the clock trunk at three times the minimum width, which clears the M6/M7 width markers, and repairs setup twice at global route. signoff-04 passes 23 checks, DRC, the router's rules and LVS among them; it fails `routing` and `drc` only on their pending rows, since removed, and `record` on the setup figure, which differs from the recorded run signoff-03. Still open, each under a row of [signoff/pending](signoff/pending):
+The block is **not signed off**. The newest layout is run eco-06: the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage, which repairs on extracted parasitics and routes every signal net except the clock nets again. Its whole sign-off run, run signoff-05 (`signoff run --record` beside `make own-checks`, commit cbd2dbd), passes DRC, LVS, the electrical limits and every own check, and ends with `SIGNOFF FAIL`, since its router-rule markers were not on the pending list of that commit; the row `ect:routing` was added after the run, and no run has yet read the list with it. Still open, each under a row of [signoff/pending](signoff/pending):
 
-- slack: func setup -25.3 ps at the slow corner on 37 endpoints (-77.6 ps on 49 in signoff-03), func hold -3.7 ps at the fast corner on 8 endpoints, and in shift, before the ECO's trim of the mgmt tree, hold -40.7 ps on 27 endpoints and removal -17.6 ps at `u_mgmt_reset_sync`;
-- electrical: 6 pins over the 320 ps slew limit at the slow corner (353.5 ps) and 53 at the fast corner (340.1 ps);
-- clocks: 8 clock pins over 60 ps at the typical corner, worst 61.1 ps.
-
-The ECO stage on route-04 is run eco-06 (see [runs/eco-06.rst](runs/eco-06.rst)); its layout has had no sign-off run. The own clock report on route-04 passes insertion (347.4 ps against 350) and misses the mgmt tree's offset in shift at the fast corner (-38.4 ps against 35), which the ECO's shift pass trims.
+- slack: func setup -37.6 ps at the slow corner on 28 endpoints, on the table's read selection (-77.6 ps on 49 in signoff-03); in shift, hold -3.0 ps on 3 endpoints and removal -1.4 ps at the fast corner. Func hold passes;
+- routing: 129 spacing markers on M6 and M7 between signal wires that the ECO routed again and the kept wires of the clock trunk. Route-04 before the ECO had none (run signoff-04); the cause was not traced;
+- clocks: one clock pin at 60.7 ps at the typical corner against 60 ps.
 
 Release 1.0 is still the layout of run eco-01 at commit b15b733, whose GDS breaks DRC and LVS ([doc/release_notes.rst](doc/release_notes.rst)). No release has been made since.
 
 ## Targets and results
 
-Figures come from run signoff-04 and the own clock report on run route-04's layout (commit b0a496c), and, where the Run column says so, from run signoff-03 and the own checks on run eco-03's layout (commit 94dbe49). The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
+Figures come from run signoff-05 and the own checks on run eco-06's layout (commit cbd2dbd). The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-04, `test=workload` | met |
-| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-04, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench (signoff-04), 5 cycles at the ports of eco-03's routed netlist | signoff-04, eco-03 (`scripts/read_latency.py`) | met |
-| Setup, both modes | closed | func -25.3 ps at the slow corner, 37 endpoints; typical +110.7 ps, fast +161.3 ps; shift passes | signoff-04 (no ECO) | open |
-| Hold, both modes | closed | func -3.7 ps at the fast corner, 8 endpoints; shift -40.7 ps, 27 endpoints, and removal -17.6 ps, before the ECO's mgmt tree trim | signoff-04 (no ECO) | open |
-| core_clk insertion delay | at most 350 ps | 347.4 ps slow, 229.2 ps fast, extracted | route-04 (`scripts/clock_report.tcl`) | met |
-| core_clk skew | at most 80 ps | 75.6 ps slow, 51.1 ps fast | route-04 | met |
-| Regional trunks within 30 ps | 30 ps | 24.2 ps slow, 26.0 ps fast | route-04 | met |
-| Port registers from the mean arrival | 35 ps | 32.0 ps slow, 18.9 ps fast | route-04 | met |
-| Mgmt tree from the core mean in shift | 35 ps | -28.1 ps slow, -38.4 ps fast before the ECO's trim (+13.1 and -13.7 ps after it in eco-03) | route-04 | missed before the ECO |
-| core_clk flops behind a regional gate | at least 90% | 99.0% | route-04 | met |
-| SLVT share of cells | at most 32% | 14.9% | route-04 | met |
-| Clock-pin slew, typical corner | at most 60 ps | 61.1 ps, 8 of 12,713 pins over | signoff-04 | open |
-| Slew, all pins | at most 320 ps | 353.5 ps, 6 pins at the slow corner, 53 at the fast corner | signoff-04 (no ECO) | open |
-| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-04 | met |
+| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-05, `test=workload` | met |
+| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-05, `test=workload` | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | signoff-05, eco-06 (`scripts/read_latency.py`) | met |
+| Setup, both modes | closed | func -37.6 ps at the slow corner, 28 endpoints; shift passes | signoff-05 | open |
+| Hold, both modes | closed | func passes; shift -3.0 ps at the fast corner, 3 endpoints, and removal -1.4 ps | signoff-05 | open |
+| core_clk insertion delay | at most 350 ps | 348.3 ps slow, 229.8 ps fast, extracted | eco-06 (`scripts/clock_report.tcl`) | met |
+| core_clk skew | at most 80 ps | 75.3 ps slow, 50.9 ps fast | eco-06 | met |
+| Regional trunks within 30 ps | 30 ps | 24.7 ps slow, 26.8 ps fast | eco-06 | met |
+| Port registers from the mean arrival | 35 ps | 31.7 ps slow, 18.8 ps fast | eco-06 | met |
+| Mgmt tree from the core mean in shift | 35 ps | +13.9 ps slow, -12.7 ps fast | eco-06 | met |
+| core_clk flops behind a regional gate | at least 90% | 99.0% | eco-06 | met |
+| SLVT share of cells | at most 32% | 14.9% | eco-06 | met |
+| Clock-pin slew, typical corner | at most 60 ps | 60.7 ps, 1 of 12,713 pins over | signoff-05 | open |
+| Slew, all pins | at most 320 ps | no pin over | signoff-05 | met |
+| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-05 | met |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos | place-04 (`scripts/check_floorplan.tcl`) | met |
-| Final utilization | no limit | 60.6% outside the macros and halos | eco-03 (`scripts/utilization.tcl`) | reported |
-| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-04 | met (estimate, macros by their stated power) |
-| Power, workload | reported | 126.2 mW | signoff-04 | reported (estimate) |
-| LVS | clean | pass | signoff-04 | met |
-| DRC and routing rules | no error beyond a stock block's | 0 judged markers in 58 of 288 windows, 0 router violations | signoff-04 | met on route-04; the ECO's layout not checked |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | eco-03 (`scripts/scan_shift.py`) | met |
-| Mutants caught | 85% and 70% | 100% and 100% | signoff-04 | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-04 | met |
+| Final utilization | no limit | 60.8% outside the macros and halos | eco-06 (`scripts/utilization.tcl`) | reported |
+| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-05 | met (estimate, macros by their stated power) |
+| Power, workload | reported | 126.2 mW | signoff-05 | reported (estimate) |
+| LVS | clean | pass | signoff-05 | met |
+| DRC and routing rules | no error beyond a stock block's | DRC: 0 judged markers in 58 of 288 windows; router rules: 129 spacing markers beside the clock trunk | signoff-05 | open (router rules) |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | eco-06 (`scripts/scan_shift.py`) | met |
+| Mutants caught | 85% and 70% | 100% and 100% | signoff-05 | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-05 | met |
 
 ## Using the repository
 
