@@ -101,3 +101,17 @@ run route-04 routed, passed in 9 minutes::
   PASS  sdc          22 of 22 items passed, 114 s
   check_floorplan: pass
   ci: passed in 9 minutes
+
+Run ci-10 on a fresh clone of commit 7583123, with an empty HOME, after
+run signoff-05, passed in 7 minutes::
+
+  PASS  design       14 of 14 items passed, 17 s
+  PASS  bench        13 of 13 items passed, 68 s
+  PASS  coverage     3 of 3 items passed, 76 s
+  PASS  mutants      2 of 2 items passed, 153 s
+  PASS  placement    2 of 2 items passed, 11 s
+  PASS  exceptions   3 of 3 items passed, 120 s
+  PASS  constrained  19 of 19 items passed, 120 s
+  PASS  sdc          22 of 22 items passed, 123 s
+  check_floorplan: pass
+  ci: passed in 7 minutes

@@ -468,3 +468,13 @@ reached, so the figure does not exist.
      - DRC 0 judged markers; 129 router spacing markers beside the trunk; LVS pass
      - 15,206
      - ``signoff-05.rst``
+   * - ci-10
+     - 7583123
+     - CI on a fresh clone with an empty HOME, passed in 7 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
