@@ -295,23 +295,32 @@ if {$mode ne "resume"} {
   # session does not reach every pin of a routed net. The shift pass keeps
   # the SPEF alone: with the estimate, its hold repair after the mgmt chain
   # trim stopped with EST-0104 (inconsistent parasitics state).
+  # The estimate doubles the signal wires' resistance: on run eco-06's
+  # result, a net of 78 loads that its repair had added carried 35 ps of
+  # wire delay and a 116 ps slew at its far load in the estimate from
+  # placement, and 74 ps and 225 ps in the extraction, with about the same
+  # capacitance (69.5 and 72.8 fF).
   if {$mode ne "shift"} {
+    set_wire_rc -signal -resistance [expr {2 * 3.23151E-02}] -capacitance 1.73323E-01
     estimate_parasitics -placement
     read_routed $build/6_eco_$pass.spef
   }
 
   if {$mode eq "shift"} {
     # Trim the mgmt delay chain, then repair hold in shift with a margin of
-    # 3 ps for the typical corner, which this session does not load (run
-    # signoff-02 missed there by 1.9 ps on one SI link). The repair leaves
-    # setup alone, since scan_clk has 10 ns, and the func pass that follows
-    # times func setup across the new buffers. A larger margin would put a
-    # buffer on most SI links, which the clock stage already repaired with
-    # 10 ps in func.
+    # 8 ps. The func round after this pass routes every signal net again,
+    # which moved the shift paths: run signoff-05 read -3.0 ps at the fast
+    # corner (mc_rd_data[546] into u_ingress.line[546]) and -1.4 ps of
+    # removal at u_core_reset_sync after this pass had repaired them to
+    # 3 ps, and run signoff-02 missed at the typical corner, which this
+    # session does not load, by 1.9 ps. On run route-04 the margin of 8 ps
+    # found 172 endpoints and inserted 203 buffers (3 ps: 40 and 45). The
+    # repair leaves setup alone, since scan_clk has 10 ns, and the func
+    # pass that follows times func setup across the new buffers.
     progress "trim the mgmt delay chain"
     source flow/eco_clock.tcl
     progress "repair hold"
-    repair_timing -hold -hold_margin 3 -max_buffer_percent 2 -verbose
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
   } else {
     # Mend the clock drivers whose register clock pins the typical corner's
     # session (flow/eco_clock_slew.tcl) found near the slew limit
@@ -333,10 +342,15 @@ if {$mode ne "resume"} {
       mend_slew 1
     }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    # The margins allow for the route of every signal net again, which
+    # moved the worst setup paths by up to 48 ps in run eco-06 against a
+    # margin of 10 ps (repairs' view +10.1 ps, routed -37.6 ps), and func
+    # hold from +5.1 to +1.6 ps. The clock trunk nets are routed again too,
+    # which moves the arrivals.
     progress "repair setup"
-    repair_timing -setup -setup_margin 10 -verbose
+    repair_timing -setup -setup_margin 25 -verbose
     progress "repair hold"
-    repair_timing -hold -hold_margin 5 -setup_margin 10 -max_buffer_percent 2 -verbose
+    repair_timing -hold -hold_margin 8 -setup_margin 25 -max_buffer_percent 2 -verbose
   }
   report_state "after repair"
 
@@ -465,18 +479,24 @@ proc clear_reported_nets {report_file} {
   return $cleared
 }
 
-# Take the wires off every signal net that is not a clock net, so that the
-# detailed router routes them all again from their guides. Routing only the
-# changed nets did not converge: run eco-03 kept 447 violations from the
+# Take the wires off every signal net and every clock trunk net, so that
+# the detailed router routes them all again from their guides. Routing only
+# the changed nets did not converge: run eco-03 kept 447 violations from the
 # fourth pass to the 64th, and run eco-05 3,692 from the fourth pass to the
 # 24th, and again about 4,000 after the nets that the report named lost
-# their wires, each between a new wire and a kept one. Clock nets keep their
-# wires, since a new clock wire moves the arrivals (run eco-03 rerouted two
-# tap roots so).
+# their wires, each between a new wire and a kept one. The clock nets below
+# the trunk keep their wires, since a new clock wire moves the arrivals (run
+# eco-03 rerouted two tap roots so). The trunk nets, which carry the
+# clock_trunk rule, are routed again with the signal nets: in run eco-06,
+# which kept them, the router held the new signal wires beside them to a
+# minimum-width wire's spacing, and run signoff-05 found 129 spacing markers,
+# each on a trunk net; run route-04, which routed both in one session, had
+# none.
 proc clear_signal_wires {} {
   set cleared 0
   foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" ||
+        ([$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL")} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
@@ -495,7 +515,7 @@ if {$mode eq "resume"} {
   file copy -force $drc_report $build/6_eco_drc_resumed.rpt
   progress "[clear_reported_nets $build/6_eco_drc_resumed.rpt] nets named in the last route's report lose their wires"
 } else {
-  progress "[clear_signal_wires] signal nets lose their wires"
+  progress "[clear_signal_wires] signal and trunk nets lose their wires"
 }
 for {set attempt 1} {1} {incr attempt} {
   progress "detailed route, attempt $attempt"
