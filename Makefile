@@ -113,7 +113,7 @@ CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/port_buffers.tcl flow/picture.t
 	constraints/func.sdc
 ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
 	flow/route_picture.py constraints/func.sdc
-ECO_INPUTS := flow/eco.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl \
+ECO_INPUTS := flow/eco.tcl flow/eco_skew.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl \
 	scripts/clock_report.tcl flow/corners.tcl flow/names.tcl \
 	flow/picture.tcl flow/picture.py constraints/func.sdc constraints/shift.sdc
 VIEW_INPUTS := flow/final.tcl flow/corner_views.tcl flow/route_picture.py constraints/func.sdc \
@@ -151,11 +151,13 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 # constraints, since one OpenSTA session holds one mode. Each pass reads the
 # parasitics of its input from a session of its own, and each func round
 # measures the clock-pin slew at the typical corner in another, then routes
-# every signal net but the clock nets again in detail from its guides,
-# since routing only the changed nets did not converge (runs eco-03 and
-# eco-05). A second func round, which would repair on the first one's
-# routed wires, is left out: in run eco-03 its detailed route kept 67
-# violations through three attempts.
+# every signal net and the clock trunk nets again in detail from their
+# guides, since routing only the changed nets did not converge (runs eco-03
+# and eco-05). The second func round repairs on the extraction of the first
+# one's route, which moved the paths (run eco-07), and adds the useful skew
+# of flow/eco_skew.tcl; its full route converges as the first one's does.
+# Each round is a target of its own, so that a failed second round restarts
+# from the first one's database.
 ECO_EXTRACT = $(STAGE_ENV) ECT_EXTRACT_DB=$(BUILD)/$(1) ECT_EXTRACT_SPEF=$(BUILD)/$(2)
 define eco_func_round
 	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2)_extract.log
@@ -163,10 +165,13 @@ define eco_func_round
 	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew_func$(2).log
 	$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=$(2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2).log
 endef
-$(BUILD)/6_final.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
+$(BUILD)/6_eco_func1.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
 	$(call ECO_EXTRACT,5_route.odb,6_eco_shift.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_shift_extract.log
 	$(STAGE_ENV) ECT_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift.log
 	$(call eco_func_round,6_eco_shift.odb,1)
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func1.odb
+	$(call eco_func_round,6_eco_func1.odb,2)
 
 $(BUILD)/views.inputs: $(BUILD)/eco.inputs FORCE
 	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.gds)

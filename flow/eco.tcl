@@ -249,6 +249,7 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+source flow/eco_skew.tcl
 
 if {$mode ne "resume"} {
   progress "read parasitics"
@@ -342,6 +343,15 @@ if {$mode ne "resume"} {
       mend_slew 1
     }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
+    # From the second round on, delay the clock of capture flops that have
+    # slack to give on their launch and hold side (flow/eco_skew.tcl). The
+    # second round reads the extraction of the first one's route, in which
+    # every net has the wires that it keeps, so the hold and launch slack
+    # that the choice rests on are those of the routed block.
+    if {$round >= 2} {
+      progress "useful skew"
+      skew_captures
+    }
     # The margins allow for the route of every signal net again, which
     # moved the worst setup paths by up to 48 ps in run eco-06 against a
     # margin of 10 ps (repairs' view +10.1 ps, routed -37.6 ps), and func
