@@ -156,8 +156,9 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 # and eco-05). The second func round repairs on the extraction of the first
 # one's route, which moved the paths (run eco-07), and adds the useful skew
 # of flow/eco_skew.tcl; its full route converges as the first one's does.
-# Each round is a target of its own, so that a failed second round restarts
-# from the first one's database.
+# A third round repeats the second on its result, which left one endpoint
+# at -6.2 ps (run eco-08). Each round is a target of its own, so that a
+# failed round restarts from the one before.
 ECO_EXTRACT = $(STAGE_ENV) ECT_EXTRACT_DB=$(BUILD)/$(1) ECT_EXTRACT_SPEF=$(BUILD)/$(2)
 define eco_func_round
 	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2)_extract.log
@@ -170,8 +171,11 @@ $(BUILD)/6_eco_func1.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
 	$(STAGE_ENV) ECT_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift.log
 	$(call eco_func_round,6_eco_shift.odb,1)
 
-$(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func1.odb
+$(BUILD)/6_eco_func2.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func1.odb
 	$(call eco_func_round,6_eco_func1.odb,2)
+
+$(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func2.odb
+	$(call eco_func_round,6_eco_func2.odb,3)
 
 $(BUILD)/views.inputs: $(BUILD)/eco.inputs FORCE
 	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.gds)

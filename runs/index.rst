@@ -478,3 +478,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - eco-07
+     - f12c7b7
+     - ECO shift pass and func round on route-04, trunk nets routed again with the signal nets; 0 router violations, 0 router-rule markers (``--only routing``)
+     - -19.6 (extracted by the stage)
+     - -32.6
+     - -1.0 (FF)
+     - \-
+     - 0 router violations, 0 router-rule markers
+     - 15,235
+     - ``eco-07.rst``
