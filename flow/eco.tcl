@@ -10,7 +10,8 @@ set start [clock seconds]
 
 # Print a step with the time since the start
 proc progress {text} {
-  puts [format "eco %s: %s (%d s)" [expr {$::mode eq "resume" ? "resume $::pass" : $::pass}] $text \
+  puts [format "eco %s: %s (%d s)" [dict get [list resume "resume $::pass" shifthold "$::pass shift hold" \
+    shift $::pass func $::pass] $::mode] $text \
     [expr {[clock seconds] - $::start}]]
 }
 
@@ -232,11 +233,15 @@ proc mend_slew {round} {
 # works on the routed database, the first func round on the shift pass's
 # result and each later round on the one before. The resume mode takes up a
 # func round whose detailed route left violations, from the database that
-# it wrote, and routes again.
+# it wrote, and routes again. A func round with ECT_ECO_THEN_SHIFT set stops
+# after its repairs, and the shifthold mode repairs hold in shift on that
+# database in a session of its own and then routes the round.
 if {$mode eq "shift"} {
   set input 5_route.odb
 } elseif {$mode eq "resume"} {
   set input 6_eco_failed.odb
+} elseif {$mode eq "shifthold"} {
+  set input 6_eco_${pass}_repaired.odb
 } elseif {$round == 1} {
   set input 6_eco_shift.odb
 } else {
@@ -261,8 +266,8 @@ if {$mode ne "resume"} {
 # since OpenSTA passes no clock edge through a clock gate whose SE is held
 # at 1 and the gated flops would go untimed.
 set ::clock_tree_built 1
-read_sdc constraints/[expr {$mode eq "shift" ? "shift" : "func"}].sdc
-if {$mode eq "shift"} {
+read_sdc constraints/[expr {$mode in {shift shifthold} ? "shift" : "func"}].sdc
+if {$mode in {shift shifthold}} {
   unset_case_analysis [get_ports scan_en]
 }
 if {$mode ne "resume"} {
@@ -301,7 +306,7 @@ if {$mode ne "resume"} {
   # wire delay and a 116 ps slew at its far load in the estimate from
   # placement, and 74 ps and 225 ps in the extraction, with about the same
   # capacitance (69.5 and 72.8 fF).
-  if {$mode ne "shift"} {
+  if {$mode eq "func"} {
     set_wire_rc -signal -resistance [expr {2 * 3.23151E-02}] -capacitance 1.73323E-01
     estimate_parasitics -placement
     read_routed $build/6_eco_$pass.spef
@@ -320,6 +325,20 @@ if {$mode ne "resume"} {
     # pass that follows times func setup across the new buffers.
     progress "trim the mgmt delay chain"
     source flow/eco_clock.tcl
+    progress "repair hold"
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+  } elseif {$mode eq "shifthold"} {
+    # Repair hold in shift again, on the func repairs of this round and just
+    # before its route. The func rounds route every signal net and the trunk
+    # again, and after two of them run eco-08 read shift hold at -5.9 ps at
+    # the fast corner on 17 endpoints (mc_rd_data[210] into
+    # u_ingress.line[210]) and removal at -1.5 ps at u_core_reset_sync,
+    # where the shift pass had left 8 ps. In shift, scan_clk reaches the
+    # core mux over about 110 ps of wire from the west edge (fast corner),
+    # and the derate on that longer clock path takes about 11 ps more from
+    # these port paths than in func, whose hold repair therefore does not
+    # cover them. The nets that the func repairs changed have no wires here
+    # and are timed without parasitics.
     progress "repair hold"
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
   } else {
@@ -429,6 +448,13 @@ if {$mode ne "resume"} {
   if {$mode eq "shift"} {
     write_db $build/6_eco_shift.odb
     progress "done"
+    exit
+  }
+
+  # Hand a func round's repairs to its shift hold session
+  if {$mode eq "func" && [info exists ::env(ECT_ECO_THEN_SHIFT)] && $::env(ECT_ECO_THEN_SHIFT)} {
+    write_db $build/6_eco_${pass}_repaired.odb
+    progress "repairs written for the shift hold session"
     exit
   }
 }

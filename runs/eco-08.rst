@@ -1,0 +1,71 @@
+Run eco-08: the second func round, with useful skew
+=================================================
+
+The second func round of the ECO stage of commit fc1d62b, by
+``flow/background.sh eco`` on 14 threads, on run eco-07's result and the
+extraction of its route. The shift pass and the first round are run
+eco-07's, adopted with ``make -t build/ect/6_eco_func1.odb``: the commit
+changes nothing that they run, since the useful skew
+(``flow/eco_skew.tcl``) acts only from the second round on. The stage's
+lines::
+
+  eco func2: before: setup -19.6 ps on 6 endpoints, tns -32.6 ps, hold -1.0 ps on 2 endpoints, 0 slew and 0 capacitance violations
+  eco func2: clock slew: clock_entry_13_gate_8_1_cell (59.6 ps at the typical corner), 1 of 7 loads behind a new clock buffer at 177.0 12.0
+  [INFO RSZ-0038] Inserted 8 buffers in 9 nets.
+  eco func2: skew pass 1: 5 flops behind 2 new clock buffers; setup -6.0 ps, hold -1.0 ps
+  eco func2: skew pass 2: no flop qualifies
+  [INFO RSZ-0040] Inserted 11 buffers.
+  [INFO RSZ-0051] Resized 79 instances: 25 up, 0 up match, 0 down, 54 VT
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  [INFO RSZ-0046] Found 107 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 111 hold buffers.
+  eco func2: after repair: setup -37.6 ps on 10 endpoints, tns -195.9 ps, hold 8.1 ps on 0 endpoints, 0 slew and 0 capacitance violations
+  eco func2: 134 cells added, 65 resized, 0 moved
+  eco func2: 74727 signal and trunk nets lose their wires
+  eco func2: 0 violations after detailed route, attempt 1 (3119 s)
+  eco func2: after: setup -6.2 ps on 1 endpoints, tns -6.2 ps, hold 0.8 ps on 0 endpoints, 0 slew and 0 capacitance violations
+
+.. image:: pictures/eco-08.png
+   :width: 100%
+
+The skew pass put ``u_table.head[49]``, ``[54]`` and ``[55]`` behind
+``eco_skew_1`` and ``u_table.head[50]`` and ``[51]`` behind ``eco_skew_2``,
+one BUFx4f_ASAP7_75t_SL each, on the two leaf nets of
+``clock_buffer_tap_8``. In the repairs' view that took the worst setup
+slack from -19.6 to -6.0 ps. The setup repair then stopped on a path from
+the input ``d2d_wr_valid`` that its estimate put at -37.6 ps after it had
+touched a load of that net (the net's 139.2 ps are the estimate with
+doubled resistance; the route before and after puts no miss there). The
+hold repair, with its 8 ps margin, added 111 buffers.
+
+The detailed route converged in one attempt, in 46 minutes: 35,043,
+4,052, 2,720, 121, 22, 1, 1 and 0 violations. 785.8 mm of wire and 927,628
+vias; 15,247 um2 at 61%. The stage's picture draws the placement and is
+the same image as run eco-07's at its scale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, extracted by the stage
+     - eco-07, routed
+     - eco-08, the repairs' own view
+     - eco-08, routed
+   * - Func setup, slow
+     - -19.6 ps, 6 endpoints, TNS -32.6 ps
+     - -37.6 ps, 10 endpoints
+     - -6.2 ps, 1 endpoint
+   * - Func hold, fast
+     - -1.0 ps, 2 endpoints
+     - +8.1 ps
+     - +0.8 ps
+   * - Slew and capacitance violations
+     - 0 and 0
+     - 0 and 0
+     - 0 and 0
+
+One endpoint is left: ``u_flow.head_read_address[0]`` to
+``u_table.head[54]``, whose capture clock the skew buffer made 15.6 ps
+later (274.5 to 290.1 ps with the early derate). The path still loses
+185.2 ps in an OA211x2 at the far end of the net of ``place8170``
+(BUFx12f_ASAP7_75t_SL, 101.8 ps), which spreads the address bit over the
+table. The tightest hold is 0.8 ps at a data input of ``u_buffer.ram[5]``.
