@@ -14,11 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # pass the raw pins through.
 set_case_analysis 1 [get_ports scan_mode]
 
-# Hold scan_en high: every clock gate is forced on and every scan flop takes SI.
-# OpenSTA passes no clock edge through an ICG whose SE is held high, so a flow
-# session leaves the gated flops untimed in this mode, and sign-off times them.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -35,6 +30,16 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */
 # Budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set scan_reference [at_mean_arrival scan_clk]
+
+# Hold scan_en high: every clock gate is forced on and every scan flop takes SI.
+# OpenSTA passes no clock edge through an ICG whose SE is held high, so a flow
+# session leaves the gated flops untimed in this mode, and sign-off times them.
+# The reference above is therefore measured before scan_en is held. Measured
+# after it, a flow session took the mean over the ungated flops alone and chose
+# a reference register that put port hold about 10 ps better than sign-off
+# reads it (on run eco-08, +4.0 ps against -6.2 ps at u_ingress.line[210] at
+# the fast corner), and the ECO's shift repairs fell short by that much.
+set_case_analysis 1 [get_ports scan_en]
 
 # Every port against scan_clk. The resets are timed as data here, since the
 # bypassed synchronizers pass them straight to the flops.

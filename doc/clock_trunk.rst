@@ -94,7 +94,9 @@ Leaf trees                    BUFx4f, BUFx6f, BUFx8, BUFx12f (SLVT)   root buffe
 
 The trunk nets carry the non-default rule ``clock_trunk``, which triples the width (0.096 um) and doubles the spacing (0.064 um) on M6 and M7. Until run cts-15 it doubled the width too, and a wire of twice the minimum width broke the kit's rule against M6 and M7 edges of an even multiple of the minimum width at every short piece and jog (M6.W.3 and M7.W.3 in run signoff-eco03). They run from the root mux output through the gates, the twin, the ungated head and the spine to the tap outputs. The leaf trees are built with ``-apply_ndr none``, and the entry gate outputs, the trims and the mgmt chain use the default rule too. The trunk cells are set FIRM after legalization, and later detailed placement leaves them where the stage put them.
 
-The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes the nets that it changes with the same ranges.
+The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes every signal net and every trunk net again in each of its func rounds, with the same ranges. Its first rounds kept the trunk wires and routed the signal nets beside them, and the router held the new wires to a narrow wire's spacing from the wide trunk wires: run signoff-05 found 129 spacing markers on M6 and M7, each beside a trunk net. Routed in one session with the signal nets, the trunk had none (run eco-07).
+
+The ECO stage also edits the tree below the taps. In each func round, a clock driver whose register clock pins read over 56 ps of slew at the typical corner gets a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for its loads more than 20 um away, or moves to its loads' centre. From the second round on, ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold have slack to give: each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL (``eco_skew_N``) in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
 
 Before routing, clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) in the stage and in the report. The platform default of 51 ohm/um is more than twice what the trunk and the upper leaf wires see.
 

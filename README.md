@@ -65,7 +65,7 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then a func pass that repairs on parasitics extracted in a session of their own and routes every signal net except the clock nets again from its guides, `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then three func rounds, each on parasitics extracted in a session of its own from the round before, that repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; the last round repairs hold in shift once more before its route, `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, the whole sign-off run, then the project's own checks. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
