@@ -69,3 +69,36 @@ later (274.5 to 290.1 ps with the early derate). The path still loses
 185.2 ps in an OA211x2 at the far end of the net of ``place8170``
 (BUFx12f_ASAP7_75t_SL, 101.8 ps), which spreads the address bit over the
 table. The tightest hold is 0.8 ps at a data input of ``u_buffer.ram[5]``.
+
+Sign-off timing on this layout
+------------------------------
+
+``signoff run signoff/ect.toml --only slack,clocks,electrical -D
+build=build/ect-eco08 --out build/signoff-eco08-timing`` on a copy of this
+run's database, at commit 36540e9::
+
+  PASS  electrical   13 of 13 items passed, 286 s
+  OPEN  slack        42 of 45 items passed, 287 s
+          fail setup/func/SS: -0.006179 ns (at least 0), u_flow.head_read_address[0]$_SDFF_PP0_/QN to u_table.head[54]$_DFFE_PP_/D; 1 of 27540 endpoints miss, by 0.006179 ns in all
+          fail removal/shift/FF: -0.001458 ns (at least 0), core_rst_n to u_core_reset_sync.stages[1]$_DFF_PN1_/SETN; 2 of 4 endpoints miss, by 0.002781 ns in all
+          fail hold/shift/FF: -0.005945 ns (at least 0), mc_rd_data[210] to u_ingress.line[210]$_DFF_P_/D; 17 of 27538 endpoints miss, by 0.05094 ns in all
+  FAIL  clocks       13 of 14 items passed, 1580 s
+          fail pending/*: nothing fails under the pending row ect:clocks: remove the row
+  figures: period_ns=0.909 setup_slack_ns=-0.006179 hold_slack_ns=-0.005945
+
+(The pending reasons that the tool prints after each open item are cut.)
+Setup agrees with the stage's extraction to the tenth of a ps. Every clock
+pin now meets the 60 ps slew limit at the typical corner, and the row
+``ect:clocks`` has nothing left under it.
+
+Shift hold misses by 5.9 ps at the fast corner on 17 port paths, although
+the shift pass had left 8 ps in its own view. A probe on this database
+found the cause in the constraints: ``constraints/shift.sdc`` held scan_en
+at 1 before it measured the scan_clk reference register, and a flow
+session passes no clock edge through a clock gate whose SE is held, so it
+took the mean over the ungated flops alone and chose
+``u_flow.protocol_errors[0]`` as the reference. Sign-off times the gated
+flops and chose a table register. With the reference measured before
+scan_en is held, the probe chose ``u_table.entry[57].stored[44]`` and
+read -6.2 ps at ``u_ingress.line[210]``, against +4.0 ps with the old
+order and -5.9 ps in sign-off. Commit a30301a measures the reference first.

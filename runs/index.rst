@@ -488,3 +488,13 @@ reached, so the figure does not exist.
      - 0 router violations, 0 router-rule markers
      - 15,235
      - ``eco-07.rst``
+   * - eco-08
+     - fc1d62b
+     - second ECO func round with useful skew, on eco-07; 0 router violations; sign-off timing on it (``--only slack,clocks,electrical``): shift hold -5.9 ps (FF), removal -1.5 ps, clock slew and electrical pass
+     - -6.2
+     - -6.2
+     - func +0.8 (FF); shift -5.9 (FF)
+     - \-
+     - 0 router violations
+     - 15,247
+     - ``eco-08.rst``
