@@ -498,3 +498,13 @@ reached, so the figure does not exist.
      - 0 router violations
      - 15,247
      - ``eco-08.rst``
+   * - eco-09
+     - a30301a
+     - third ECO func round with hold repaired in shift before its route, on eco-08; 0 router violations; ``--only slack,routing`` on it: setup -3.9 ps on 2 endpoints, every hold check passes, 0 router-rule markers
+     - -3.9
+     - -6.9
+     - +6.1 (shift, FF)
+     - \-
+     - 0 router violations, 0 router-rule markers
+     - 15,265
+     - ``eco-09.rst``
