@@ -340,26 +340,92 @@ The latest sink is a table register below ``clock_buffer_entry_tap_6``. The earl
 Latency for the neighbours
 ==========================
 
-The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report of run eco-01, the layout of release 1.0. That layout is not signed off, and its GDS breaks DRC because of a fault of the ECO stage (*Release notes*, section Open items), so a new layout may move these figures by some ps. On the newest layout, run eco-03, the clock report of run signoff-03 gives an insertion of 351.4 ps at the slow corner (over the 350 ps limit) and 233.7 ps at the fast corner, skew 75.0 and 52.7 ps, trunk spread 18.1 and 17.6 ps, and the port registers' mean at 305.9 and 198.8 ps; its ECO rerouted the roots of two read-region taps and moved two clock drivers (*Run signoff-03* in the run records).
+The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report on run eco-09, the newest layout, in ``make own-checks`` beside run signoff-06 (commit 072ebc5). That layout is not signed off (*Release notes*, section Since release 1.0). Release 1.0, the layout of run eco-01, had a mean of 305.3 ps at the slow corner and 198.2 ps at the fast corner.
 
-.. list-table:: core_clk arrival at the flops in func, run eco-01, extracted
+.. list-table:: core_clk arrival at the flops in func, run eco-09, extracted
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 16 16 16 16 16
 
-   * - Corner
+   * - Corner, region
+     - Sinks
      - Mean (ps)
      - Earliest (ps)
      - Latest (ps)
-   * - slow
-     - 305.3
-     - 274.5
-     - 348.4
-   * - fast
-     - 198.2
-     - 179.3
-     - 230.8
+     - Skew (ps)
+   * - slow, all
+     - 12,669
+     - 304.9
+     - 276.1
+     - 347.5
+     - 71.5
+   * - slow, read
+     - 1,890
+     - 295.2
+     - 278.7
+     - 319.1
+     - 40.4
+   * - slow, buffer
+     - 7,298
+     - 312.7
+     - 293.9
+     - 347.5
+     - 53.6
+   * - slow, write
+     - 3,071
+     - 291.8
+     - 276.1
+     - 304.3
+     - 28.2
+   * - slow, control
+     - 288
+     - 305.2
+     - 281.1
+     - 312.5
+     - 31.4
+   * - slow, ungated
+     - 122
+     - 315.5
+     - 308.2
+     - 324.3
+     - 16.1
+   * - fast, all
+     - 12,669
+     - 198.0
+     - 180.5
+     - 229.6
+     - 49.1
+   * - fast, read
+     - 1,890
+     - 194.9
+     - 182.3
+     - 214.6
+     - 32.4
+   * - fast, buffer
+     - 7,298
+     - 201.2
+     - 181.5
+     - 229.6
+     - 48.2
+   * - fast, write
+     - 3,071
+     - 191.0
+     - 180.5
+     - 201.2
+     - 20.7
+   * - fast, control
+     - 288
+     - 207.3
+     - 192.1
+     - 213.1
+     - 21.0
+   * - fast, ungated
+     - 122
+     - 209.8
+     - 204.8
+     - 215.2
+     - 10.4
 
-The port registers lie within 30.6 ps of the mean at the slow corner and 18.7 ps at the fast corner. Skew is 73.9 ps and 51.5 ps, the trunk spread 19.5 ps and 13.5 ps. In shift, the mgmt registers sit +17.5 ps (slow) and -10.0 ps (fast) from the core registers' mean, and in func 117.4 ps and 59.9 ps after it. The placement estimate of run cts-14 was 303.1 ps mean and 319.8 ps latest at the slow corner.
+Insertion is 347.5 ps at the slow corner against 350 ps, at a table register below ``clock_buffer_entry_tap_6``, and 229.6 ps at the fast corner. The trunk spread is 20.9 ps and 16.3 ps, and the 2,412 port registers lie within 28.6 ps of the mean at the slow corner and 17.5 ps at the fast corner (worst ``u_wr_path.mc_wr_data[4]`` and ``[530]``). In shift, ``scan_clk`` reaches the same tree 156.2 ps (slow) and 109.6 ps (fast) later than ``core_clk`` does in func, over the repeaters from the west edge; skew and spreads are the same, and the mgmt registers sit +15.1 ps (slow) and -11.9 ps (fast) from the core registers' mean. In func they sit 117.5 ps and 60.0 ps after it, which the mgmt budgets, counted from the mgmt tree's own mean, do not see. The report's per-tap lines are in ``build/ect/clock_report.txt`` after ``make own-checks``. Every clock pin meets 60 ps of slew at the typical corner in run signoff-06; the SDC sets no clock slew limit, so the report prints the worst tree slew (192.9 ps at the input of ``clock_buffer_entry_tap_13_cell``) and holds it to none.
 
 Running the stage
 =================
@@ -381,8 +447,8 @@ To measure a database, run::
 Open items
 ==========
 
-* The routed figures above come from run eco-01, whose layout is not signed off. Clock-pin slew at the typical corner reaches 62.7 ps on 22 pins against 60 ps there (run signoff-02).
-* The ECO stage trims the mgmt delay chain (``flow/eco_clock.tcl``) and repairs hold in shift. In run eco-01 it added three chain buffers, and the shift offsets of +17.5 ps and -10.0 ps pass. The whole-block route that followed left shift hold misses at the fast corner (run signoff-02).
+* The routed figures above come from run eco-09, whose layout is not signed off: func setup misses by 3.9 ps on 2 endpoints (run signoff-06).
+* The ECO stage trims the mgmt delay chain (``flow/eco_clock.tcl``) and repairs hold in shift, in its shift pass and again before the last round's route. In run eco-07 it added three chain buffers; the shift offsets of +15.1 ps and -11.9 ps pass on run eco-09, and every shift hold check passes in run signoff-06.
 * The SDC sets no ``set_max_transition -clock_path``, so the report prints the worst clock slew but holds it to no limit. Sign-off's electrical check holds the 320 ps Liberty limit, and its clock-pin slew check 60 ps at the typical corner.
 * The trims toggle whenever their branch is open. Moving the lag that all copies below one entry tap share into one chain ahead of that tap would save cells and power (*Design review*, row C4).
 * The trunk nets are not kept on M6 and M7. Clock nets route on M4 to M7 in both the routing and the ECO stage (*Design review*, row C5).

@@ -93,13 +93,13 @@ Known weaknesses
 Since release 1.0
 =================
 
-No release has been made since 1.0. The newest layout is run eco-06: the clock stage draws the trunk at three times the minimum width on M6 and M7 (run cts-15), the routing stage repairs setup twice at global route (run route-04), and the ECO stage repairs on parasitics that a separate OpenROAD session extracts and then routes every signal net except the clock nets again from its guides, since routing only the changed nets, which the known weaknesses of release 1.0 ask for, did not converge (runs eco-03 and eco-05). Its sign-off run, run signoff-05, ends with ``SIGNOFF FAIL`` on the router's rules, which had no pending row at that commit.
+No release has been made since 1.0. The newest layout is run eco-09: the clock stage draws the trunk at three times the minimum width on M6 and M7 (run cts-15), the routing stage repairs setup twice at global route (run route-04), and the ECO stage runs a shift pass and three func rounds. Each func round repairs on parasitics that a separate OpenROAD session extracted from the round before, and routes every signal net and every clock trunk net again from their guides, since routing only the changed nets did not converge (runs eco-03 and eco-05). From the second round on, the rounds delay the clock of a few capture flops (useful skew, ``flow/eco_skew.tcl``), and the last round repairs hold in shift once more before its route. Its sign-off run, run signoff-06, ends with ``SIGNOFF OPEN``: every check passes but ``slack``.
 
-* DRC, LVS, the electrical limits, crossings and sdc pass. The trunk's M6/M7 width markers of run signoff-03 are gone.
-* The router's rules fail: 129 spacing markers on M6 and M7, nearly all between signal wires that the ECO routed again and the kept wires of the clock trunk. Run signoff-04 found none on route-04, where both were routed in one session. The cause was not traced.
-* Func hold passes. Func setup misses by 37.6 ps at the slow corner on 28 endpoints, on the table's read selection (``u_flow.head_read_address`` to ``u_table.head``). The repairs met +10.1 ps in their own view, and the route of every net moved the paths by more than that margin.
-* In shift, hold misses by 3.0 ps on 3 endpoints at the fast corner (``mc_rd_data[546]`` into ``u_ingress.line[546]``), and removal by 1.4 ps at ``u_core_reset_sync``.
-* One clock pin reaches 60.7 ps of slew at the typical corner against 60 ps.
-* Every own clock check passes: insertion 348.3 ps at the slow corner against 350 ps.
+* Func setup misses by 3.9 ps at the slow corner on 2 endpoints, both on the table's read selection (``u_flow.head_read_address[1]`` to ``u_table.head[26]`` and ``u_table.head[9]``). Runs eco-07 and eco-08 left -19.6 ps on 6 endpoints and -6.2 ps on 1; each round's route of every net moves these paths by more than what is left of the margin.
+* Every hold and removal check passes, in both modes (worst +6.1 ps). The shift constraints now measure the scan_clk reference before scan_en is held, since a flow session measured it over the ungated flops alone and repaired shift hold about 10 ps short (run eco-08).
+* The router's rules pass: the 129 spacing markers of run signoff-05 came from new signal wires beside kept trunk wires, and the trunk is now routed with the signal nets (run eco-07).
+* Every clock pin meets 60 ps of slew at the typical corner (59.6 ps, run signoff-06).
+* DRC (0 judged markers in the deck's 58 sampled windows of 288), LVS, the electrical limits, power (126.5 mW) and IR drop (1.59%) pass, and so does every own check (insertion 347.5 ps at the slow corner against 350 ps).
+* Fixed since release 1.0: the shift-mode SDC views took a different reference register from sign-off (Known weaknesses above); the shift constraints now measure it before scan_en is held.
 
 Known weakness, fixed since release 1.0 and not yet released: the ``clock_trunk`` rule drew trunk wires at twice the minimum width on M6 and M7, and the kit's rules M6.W.3 and M7.W.3 forbid an edge of an even multiple of the minimum width. Every short piece and jog of a trunk net broke them, in release 1.0 as well. The rule now draws three times the minimum width (runs cts-15 and route-04).

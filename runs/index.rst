@@ -508,3 +508,13 @@ reached, so the figure does not exist.
      - 0 router violations, 0 router-rule markers
      - 15,265
      - ``eco-09.rst``
+   * - signoff-06
+     - 072ebc5
+     - whole sign-off run on eco-09 (recorded) beside ``make own-checks``; SIGNOFF OPEN, every check but slack passes; every own check passes
+     - -3.9
+     - -6.9
+     - +6.1 (FF), both modes
+     - 0
+     - DRC 0 judged markers; router rules pass; LVS pass
+     - 15,265
+     - ``signoff-06.rst``
