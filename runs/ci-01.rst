@@ -115,3 +115,17 @@ run signoff-05, passed in 7 minutes::
   PASS  sdc          22 of 22 items passed, 123 s
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-11 on a fresh clone of commit a2b9d12, with an empty HOME, after
+run signoff-06, passed in 7 minutes::
+
+  PASS  design       14 of 14 items passed, 16 s
+  PASS  bench        13 of 13 items passed, 69 s
+  PASS  coverage     3 of 3 items passed, 72 s
+  PASS  mutants      2 of 2 items passed, 145 s
+  PASS  placement    2 of 2 items passed, 11 s
+  PASS  exceptions   3 of 3 items passed, 116 s
+  PASS  constrained  19 of 19 items passed, 117 s
+  PASS  sdc          22 of 22 items passed, 119 s
+  check_floorplan: pass
+  ci: passed in 7 minutes

@@ -518,3 +518,13 @@ reached, so the figure does not exist.
      - DRC 0 judged markers; router rules pass; LVS pass
      - 15,265
      - ``signoff-06.rst``
+   * - ci-11
+     - a2b9d12
+     - CI on a fresh clone with an empty HOME, passed in 7 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
