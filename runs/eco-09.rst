@@ -74,3 +74,23 @@ by 3.0 ps on ``u_table.head[9]``, both from ``u_flow.head_read_address[1]``.
 The router's rules pass. The rows ``ect:routing`` and ``ect:clocks`` are
 removed, since nothing fails under them on runs eco-07, eco-08 and this
 one (clocks on run eco-08), and ``ect:slack`` now gives these figures.
+
+The two misses and the skew step
+--------------------------------
+
+A probe on this database with the stage's extraction reads the two
+capture flops after the route:
+
+=====================  ==========  =========  ============  ============  ===============
+Flop                   Setup at D  Hold at D  Hold at SI    Launch slack  Late clock
+=====================  ==========  =========  ============  ============  ===============
+``u_table.head[26]``   -3.9 ps     +57.3 ps   +42.9 ps      +68.3 ps      313.3 ps
+``u_table.head[9]``    -3.0 ps     +56.9 ps   +36.6 ps      +63.4 ps      310.2 ps
+=====================  ==========  =========  ============  ============  ===============
+
+The latest register clock is at 347.5 ps. Both flops pass every bound of
+``flow/eco_skew.tcl``, and a skew buffer of about 18 ps would close both
+paths. The step did not take them because it looks only at endpoints that
+miss in the round's view, and before this round's route both met. Letting
+the step take endpoints within the setup margin (25 ps) would have; that
+and a fourth round were not tried in this session.
