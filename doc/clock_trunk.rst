@@ -90,13 +90,14 @@ Spine, taps, ungated head     BUFx12f_ASAP7_75t_SL
 Trims                         BUFx4f_ASAP7_75t_SL                     ``clock_trim_N``, 5,001 in run cts-14
 Mgmt delay chain              BUFx4f_ASAP7_75t_SL                     18 in run cts-14
 Leaf trees                    BUFx4f, BUFx6f, BUFx8, BUFx12f (SLVT)   root buffer BUFx12f_ASAP7_75t_SL
+Useful-skew buffers           BUFx4f_ASAP7_75t_SL                     ``eco_skew_N``, 2 in run eco-10
 ============================  ======================================  ================================================
 
 The trunk nets carry the non-default rule ``clock_trunk``, which triples the width (0.096 um) and doubles the spacing (0.064 um) on M6 and M7. Until run cts-15 it doubled the width too, and a wire of twice the minimum width broke the kit's rule against M6 and M7 edges of an even multiple of the minimum width at every short piece and jog (M6.W.3 and M7.W.3 in run signoff-eco03). They run from the root mux output through the gates, the twin, the ungated head and the spine to the tap outputs. The leaf trees are built with ``-apply_ndr none``, and the entry gate outputs, the trims and the mgmt chain use the default rule too. The trunk cells are set FIRM after legalization, and later detailed placement leaves them where the stage put them.
 
 The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes every signal net and every trunk net again in each of its func rounds, with the same ranges. Its first rounds kept the trunk wires and routed the signal nets beside them, and the router held the new wires to a narrow wire's spacing from the wide trunk wires: run signoff-05 found 129 spacing markers on M6 and M7, each beside a trunk net. Routed in one session with the signal nets, the trunk had none (run eco-07).
 
-The ECO stage also edits the tree below the taps. In each func round, a clock driver whose register clock pins read over 56 ps of slew at the typical corner gets a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for its loads more than 20 um away, or moves to its loads' centre. From the second round on, ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold have slack to give: each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL (``eco_skew_N``) in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
+The ECO stage also edits the tree below the taps. In each func round, a clock buffer whose register clock pins read over 56 ps of slew at the typical corner, and whose loads all lie more than 20 um from it, moves to its loads' centre. Run eco-07 moved ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` this way, and both clock port registers. A driver with only some loads that far away is meant to get a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for them, but that insertion never takes effect. The stage looks the load pins up under names with their brackets escaped twice, finds none (STA-0363, then RSZ-3015), and still reports the buffer as added. The release layout holds no ``eco_clock`` cell, so the register ``u_table.entry[13].stored[22]``, 55.8 um from its entry gate copy, keeps the worst clock-pin slew of the block (59.6 ps at the typical corner in run signoff-07). From the second round on, ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold have slack to give: each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival. ``insert_buffer`` appends a number to the name given, so the release layout's two skew buffers are ``eco_skew_118777`` and ``eco_skew_218778``, on five ``u_table.head`` flops below ``clock_buffer_tap_8``. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
 
 Before routing, clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) in the stage and in the report. The platform default of 51 ohm/um is more than twice what the trunk and the upper leaf wires see.
 
@@ -137,6 +138,8 @@ Mgmt offset     mgmt sinks' mean minus the core_clk flops' mean, held in shift o
 Gated share     core_clk flops below a regional gate                                 at least 90%  ``ECT_TARGET_GATED_SHARE``
 SLVT share      SLVT standard cells of all standard cells                            at most 32%   ``ECT_TARGET_SLVT_SHARE``
 ==============  ===================================================================  ============  ===========================
+
+The sinks include the flops that the ECO stage delays on purpose (useful skew), so their delay counts in the skew of their region and tap. In run signoff-08 they set the 19.1 ps spread of ``clock_buffer_tap_8`` at the slow corner.
 
 Port registers are the flops reached from an ``mc_*`` or ``d2d_*`` input or reaching such an output. The report also prints the worst slew over both corners at the tree pins and sinks. It holds that slew to a limit only when the mode's SDC sets ``set_max_transition -clock_path``. For each region it prints the sinks, the earliest and latest arrival, the mean and the skew. In func it also prints the sinks, the earliest and latest arrival and the skew of each tap. Everything is also written to ``clock_report.txt`` beside the database, and the report exits with 1 on any miss.
 

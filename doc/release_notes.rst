@@ -101,7 +101,7 @@ Known weaknesses
 * Small margins: func setup +11.0 ps at the slow corner, hold +6.1 ps at the fast corner, clock-pin slew 59.6 ps against 60 ps, insertion 347.5 ps against 350 ps.
 * DRC runs on a sample of 58 of the die's 288 windows. Besides the release run's draw, three more draws on the same build (``--only drc --seed 2``, ``3`` and ``4``, run drc-seeds) found 0 judged markers each; the draws may overlap, and no run covered every window.
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The equivalence of RTL and netlist rests on random simulation for 215 of 40,715 compare points.
-* The useful-skew buffers below the taps (``eco_skew_N``) and the clock buffers that the ECO adds for clock-pin slew (``eco_clock_N``) were not checked against the plan by anyone outside the work.
+* The ECO stage's clock buffer for clock-pin slew (``eco_clock_N``) is never inserted, because the stage looks its load pins up under wrongly escaped names, and the stage's log still reports it as added. The layout holds no such cell, and its worst clock pin, ``u_table.entry[13].stored[22]/CLK``, meets the 60 ps limit by 0.4 ps. *Design review*, section Clock edits of the ECO stage, lists this and the other findings on the ECO's clock edits. The script is unchanged in this release, since a change would rerun the whole ECO stage.
 * The ECO's repairs estimate changed nets with twice the signal wire resistance, which reads paths on those nets up to about 40 ps worse than the route does; repair_timing then stops on them (RSZ-0062).
 * The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
 
