@@ -339,8 +339,37 @@ if {$mode ne "resume"} {
     # these port paths than in func, whose hold repair therefore does not
     # cover them. The nets that the func repairs changed have no wires here
     # and are timed without parasitics.
+
+    # Keep hold buffers off the nets of short func setup paths, which this
+    # session does not time. In run clean-02 a buffer that this repair put
+    # on d2d_wr_valid took 44 ps from the func path into
+    # u_flow.write_gate_enable, and sign-off read -4.3 ps there.
+    set critical_file [open $build/6_eco_${pass}_critical.txt]
+    set critical {}
+    foreach name [split [read -nonewline $critical_file] \n] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: no net '$name' to protect"
+      }
+      $net setDoNotTouch 1
+      lappend critical $net
+    }
+    close $critical_file
+    progress "[llength $critical] nets of short func setup paths protected"
     progress "repair hold"
     repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+
+    # Release the nets and check that the repair left them alone
+    set touched 0
+    foreach net $critical {
+      $net setDoNotTouch 0
+      if {[dict get $connections $net] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+        incr touched
+      }
+    }
+    if {$touched > 0} {
+      error "eco: hold repair changed $touched protected nets"
+    }
   } else {
     # Mend the clock drivers whose register clock pins the typical corner's
     # session (flow/eco_clock_slew.tcl) found near the slew limit
@@ -453,6 +482,33 @@ if {$mode ne "resume"} {
 
   # Hand a func round's repairs to its shift hold session
   if {$mode eq "func" && [info exists ::env(ECT_ECO_THEN_SHIFT)] && $::env(ECT_ECO_THEN_SHIFT)} {
+    # List the nets of the func setup paths with less slack than a hold
+    # buffer's delay at the slow corner (about 45 ps for a BUFx2 at RVT)
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 \
+                        -endpoint_path_count 1 -slack_max 50 -sort_by_slack] {
+      foreach point [get_property $path_end points] {
+        lappend pins [get_property $point pin]
+      }
+    }
+    set critical {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        set net [$iterm getNet]
+      } else {
+        set net [[$block findBTerm [get_full_name $pin]] getNet]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+        dict set critical [$net getName] 1
+      }
+    }
+    set critical_file [open $build/6_eco_${pass}_critical.txt w]
+    if {[dict size $critical] > 0} {
+      puts $critical_file [join [dict keys $critical] \n]
+    }
+    close $critical_file
+    progress "[dict size $critical] nets on func setup paths under 50 ps listed"
     write_db $build/6_eco_${pass}_repaired.odb
     progress "repairs written for the shift hold session"
     exit

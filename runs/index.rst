@@ -608,3 +608,23 @@ reached, so the figure does not exist.
      - 0 router violations
      - \-
      - ``clean-01.rst``
+   * - clean-02
+     - 1de6ec3
+     - ECO stage, views, sign-off run and own checks on run clean-01's route in the same fresh clone; SIGNOFF FAIL on one func setup path (a shift hold buffer on ``d2d_wr_valid``); every other check and every own check pass
+     - -4.3
+     - -4.3
+     - +5.3 (fast)
+     - 0
+     - 0 judged
+     - 12,267
+     - ``clean-02.rst``
+   * - eco-11
+     - 476d21d + change
+     - round 3 and the threshold step again on clean-02's round 2, with shift hold buffers kept off the nets of func setup paths under 50 ps; ``--only slack`` passes every timing item
+     - +12.0
+     - 0.0
+     - +3.6 (fast)
+     - 0
+     - \-
+     - \-
+     - ``eco-11.rst``
