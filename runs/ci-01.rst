@@ -143,3 +143,18 @@ with an empty HOME, passed in 8 minutes (496 s)::
   PASS  sdc          22 of 22 items passed, 120 s
   check_floorplan: pass
   ci: passed in 8 minutes
+
+Run ci-13 on a fresh clone of commit cee2ccc (the ECO's shift hold
+change and the records of runs clean-02 and eco-11), with an empty HOME,
+passed in 8 minutes::
+
+  PASS  design       14 of 14 items passed, 17 s
+  PASS  bench        13 of 13 items passed, 70 s
+  PASS  coverage     3 of 3 items passed, 77 s
+  PASS  mutants      2 of 2 items passed, 141 s
+  PASS  placement    2 of 2 items passed, 14 s
+  PASS  exceptions   3 of 3 items passed, 123 s
+  PASS  constrained  19 of 19 items passed, 124 s
+  PASS  sdc          22 of 22 items passed, 127 s
+  check_floorplan: pass
+  ci: passed in 8 minutes
