@@ -23,7 +23,7 @@ Round 3 and the threshold step again, on run clean-02's database after
 round 2 (``6_eco_func2.odb``, its extraction and its clock-slew list
 copied into a folder of their own), in a clone of commit 476d21d with the
 change in ``flow/eco.tcl``, on 14 threads, the same commands that make
-runs, from 19:55 to 20:59 UTC. Rounds 1 and 2 were not run again. The committed script differs from the one that ran only in that it also accepts an empty list.
+runs, from 19:55 to 20:59 UTC. Rounds 1 and 2 were not run again. The committed script differs from the one that ran only in that it also accepts an empty list. Its shift hold session, run at commit cee2ccc on the same database on 4 threads and stopped by its process id once the nets had lost their wires, repeated the lines below up to the route (1,288 nets protected, 138 cells added, 276 nets to route).
 
 The func round repeated run clean-02's round 3 line for line, and listed
 1,288 nets. The shift hold session then repaired shift hold from +0.4 ps
