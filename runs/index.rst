@@ -628,3 +628,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``eco-11.rst``
+   * - slew-01
+     - b8a3e1e + probe
+     - read-only probe on release 1.1's layout: the entry gate copy behind the worst clock pin sized from ICGx4 to ICGx5 takes the worst clock pin from 59.6 to 55.5 ps at the typical corner, and its registers' clocks 1 to 2 ps earlier
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``slew-01.rst``
