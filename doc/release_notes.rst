@@ -97,7 +97,7 @@ Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
 Known weaknesses
 ================
 
-* The build was not rebuilt from synthesis at the release commit. The shift pass and the three func rounds of the ECO ran under commits f12c7b7, fc1d62b and a30301a (runs eco-07 to eco-09) and were adopted with ``make -t``; the shift pass read the shift constraints in their older order, so a clean build would repair differently there. Only the threshold step (run eco-10) ran under the code of this release. A build from synthesis in a fresh clone of a later commit with the same stage inputs (runs clean-01 and clean-02) matched the kept build byte for byte through the clock tree, and its detailed route differed slightly (786,724 against 786,694 um of wire). Its ECO rounds and sign-off then ran to the end and gave ``SIGNOFF FAIL`` on one func setup path, -4.3 ps from ``d2d_wr_valid`` into ``u_flow.write_gate_enable``, because the last shift hold repair put a hold buffer on that port's net. So the release's closure is not reproduced by a build from synthesis with this release's flow. A later commit keeps those buffers off short func paths (run eco-11).
+* The build was not rebuilt from synthesis at the release commit. The shift pass and the three func rounds of the ECO ran under commits f12c7b7, fc1d62b and a30301a (runs eco-07 to eco-09) and were adopted with ``make -t``; the shift pass read the shift constraints in their older order, so a clean build would repair differently there. Only the threshold step (run eco-10) ran under the code of this release. A build from synthesis in a fresh clone of a later commit with the same stage inputs (runs clean-01 and clean-02) matched the kept build byte for byte through the clock tree, and its detailed route differed slightly (786,724 against 786,694 um of wire). Its ECO rounds and sign-off then ran to the end and gave ``SIGNOFF FAIL`` on one func setup path, -4.3 ps from ``d2d_wr_valid`` into ``u_flow.write_gate_enable``, because the last shift hold repair put a hold buffer on that port's net. So the release's closure is not reproduced by a build from synthesis with this release's flow. A later commit keeps those buffers off short func paths (run eco-11). With it, the same build's ECO, views and sign-off ran again from the route (run clean-03, commit b8a3e1e): ``SIGNOFF PASS`` with func setup +12.0 ps, but the clock report's insertion missed, 350.1 ps against 350 ps at ``u_table.entry[40].stored[30]``, which is also release 1.1's latest sink (347.5 ps). So no build from synthesis has yet met every check and every own check.
 * Small margins: func setup +11.0 ps at the slow corner, hold +6.1 ps at the fast corner, clock-pin slew 59.6 ps against 60 ps, insertion 347.5 ps against 350 ps.
 * DRC runs on a sample of 58 of the die's 288 windows. Besides the release run's draw, three more draws on the same build (``--only drc --seed 2``, ``3`` and ``4``, run drc-seeds) found 0 judged markers each; the draws may overlap, and no run covered every window.
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The equivalence of RTL and netlist rests on random simulation for 215 of 40,715 compare points.

@@ -638,3 +638,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``slew-01.rst``
+   * - clean-03
+     - b8a3e1e
+     - ECO, views, sign-off and own checks on clean-01's route, in a clean clone: ``SIGNOFF PASS``, but the clock report's insertion misses, 350.1 ps against 350 ps at ``u_table.entry[40].stored[30]``
+     - +12.0
+     - 0.0
+     - +3.6 (fast)
+     - 0
+     - 0
+     - 12,267
+     - ``clean-03.rst``

@@ -6,7 +6,7 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 The block is **signed off**. Release 1.1 is run eco-10's layout at commit b78f691: `make signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit ended with `SIGNOFF PASS ect: 27 passed` and every own check passing (run signoff-08), and `signoff run signoff/ect.toml --release` on the same build with `SIGNOFF PASS ect: 28 passed` (run release-1.1, [runs/release-1.1.rst](runs/release-1.1.rst)). The layout has the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage: a shift pass and three func rounds on parasitics extracted from the round before, each routing every signal net and the clock trunk again, with useful skew at a few capture flops from the second round on and hold repaired in shift once more before the last route, and then a last step that swaps the 14 cells of the setup paths that the last route left (-3.9 ps, run eco-09) to a lower threshold of the same cell, which changes no wire (run eco-10).
 
-Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The release's clone reused the kept build folder and no stage reran, since every stage's inputs matched; the ECO's shift pass and rounds were built by earlier commits and adopted, and no `make signoff` from synthesis has been run to its end on this flow. A build from synthesis in a fresh clone of commit 1de6ec3, whose flow inputs equal the release's, ran every stage and the sign-off (runs clean-01 and clean-02, [runs/clean-02.rst](runs/clean-02.rst)) and ended `SIGNOFF FAIL` on one func setup path at the slow corner, -4.3 ps from `d2d_wr_valid` into `u_flow.write_gate_enable`, with every other check and every own check passing. That build's route differed slightly from the kept build's, and the ECO's last shift hold repair put a hold buffer on that port's net. The ECO stage now keeps those buffers off the nets of func setup paths under 50 ps. On clean-02's second round this gave +12.0 ps setup and +3.6 ps hold in sign-off's timing check (run eco-11, [runs/eco-11.rst](runs/eco-11.rst)), but no build from synthesis at this commit has run to a verdict ([doc/release_notes.rst](doc/release_notes.rst), section Known weaknesses).
+Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The release's clone reused the kept build folder and no stage reran, since every stage's inputs matched; the ECO's shift pass and rounds were built by earlier commits and adopted, and no `make signoff` from synthesis has been run to its end on this flow. A build from synthesis in a fresh clone of commit 1de6ec3, whose flow inputs equal the release's, ran every stage and the sign-off (runs clean-01 and clean-02, [runs/clean-02.rst](runs/clean-02.rst)) and ended `SIGNOFF FAIL` on one func setup path at the slow corner, -4.3 ps from `d2d_wr_valid` into `u_flow.write_gate_enable`, with every other check and every own check passing. That build's route differed slightly from the kept build's, and the ECO's last shift hold repair put a hold buffer on that port's net. The ECO stage now keeps those buffers off the nets of func setup paths under 50 ps. On clean-02's second round this gave +12.0 ps setup and +3.6 ps hold in sign-off's timing check (run eco-11, [runs/eco-11.rst](runs/eco-11.rst)), Run clean-03 then took the same build from its route through the ECO, the views, the sign-off and the own checks at commit b8a3e1e ([runs/clean-03.rst](runs/clean-03.rst)): `SIGNOFF PASS ect: 27 passed` with func setup +12.0 ps, and every own check passing but one, the clock report's insertion, 350.1 ps against 350 ps at the slow corner at `u_table.entry[40].stored[30]` (347.5 ps in release 1.1, the same register). So no build from synthesis has yet met every check and every own check at once ([doc/release_notes.rst](doc/release_notes.rst), section Known weaknesses).
 
 ## Targets and results
 
