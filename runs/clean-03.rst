@@ -82,8 +82,26 @@ two loads of the entry gate copy ``clock_entry_40_gate_6_0_cell``
 (ICGx4_ASAP7_75t_SL), 21.1 um from it; in run slew-01 its clock pin was
 the block's second worst for slew at the typical corner (53.5 ps). The
 round 3 route of this build put it 2.6 ps later than the kept build's,
-over the limit by 0.1 ps. Why this copy's clock arrives so late was not
-traced in this run. The earliest sink moved the other way, from 276.1 to
+over the limit by 0.1 ps.
+
+A second probe on this build (``report_checks -format
+full_clock_expanded`` to the register's D pin, slow cells, same
+extraction) shows its clock path below the entry tap. The copy's branch
+carries four trim buffers, and the copy drives this register and
+``u_table.entry[40].stored[12]`` over a 15.4 fF net, so the far
+register's wire adds 13.6 ps where the near one's adds 3.5 ps::
+
+  1.0   10.5   34.6 1126.4 ^ clock_trim_1787_cell/Y (BUFx4f_ASAP7_75t_SL)
+  0.8    7.2   13.5 1139.9 ^ clock_trim_1788_cell/Y (BUFx4f_ASAP7_75t_SL)
+  0.8    7.2   12.7 1152.6 ^ clock_trim_1789_cell/Y (BUFx4f_ASAP7_75t_SL)
+  1.6    9.0   13.7 1166.3 ^ clock_trim_4901_cell/Y (BUFx4f_ASAP7_75t_SL)
+ 15.4   48.7   24.6 1190.9 ^ clock_entry_40_gate_6_0_cell/GCLK (ICGx4_ASAP7_75t_SL)
+        64.1   13.6 1204.5 ^ u_table.entry[40].stored[30]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+(cap fF, slew ps, delay ps, time ps; that report's capture path, whose
+times differ from the clock report's late arrival by the early-path
+delays). So the lateness is the trims, set for the copy's mean, plus the
+one far register's wire, the same layout as row E1's register. The earliest sink moved the other way, from 276.1 to
 271.9 ps (``u_wr_path.final_data[4]``), so skew rose from 71.5 to
 78.2 ps against 80 ps.
 
@@ -166,7 +184,7 @@ it by 0.1 ps, at one table register that stands 11 ps after the rest.
 Its clock net is driven by the gate copy itself, with no useful-skew
 buffer between, but this run did not trace whether the 2.6 ps came from
 the routed wires or from a cell that the ECO changed upstream. The next step is at that register's
-clock: trace why its gate copy is 11 ps later than the others, and
+clock: take one trim off this copy's branch (about 13 ps each) or
 size the copy up (run slew-01 measured a copy's registers 2 ps earlier
 at the slow corner for one size up) or move the register to its copy,
 in the ECO's clock edit, which needs a new ECO run of about 3.5 hours.
