@@ -158,3 +158,18 @@ passed in 8 minutes::
   PASS  sdc          22 of 22 items passed, 127 s
   check_floorplan: pass
   ci: passed in 8 minutes
+
+Run ci-14 on a fresh clone of commit b41d427 (the records of runs
+clean-03 and slew-01 and the probe script), with an empty HOME, passed
+in 11 minutes::
+
+  PASS  design       14 of 14 items passed, 19 s
+  PASS  bench        13 of 13 items passed, 99 s
+  PASS  coverage     3 of 3 items passed, 108 s
+  PASS  mutants      2 of 2 items passed, 218 s
+  PASS  placement    2 of 2 items passed, 18 s
+  PASS  exceptions   3 of 3 items passed, 168 s
+  PASS  constrained  19 of 19 items passed, 169 s
+  PASS  sdc          22 of 22 items passed, 174 s
+  check_floorplan: pass
+  ci: passed in 11 minutes
