@@ -193,14 +193,37 @@ $(BUILD)/6_eco_func3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func2.odb
 # final database. Each round's route moves the paths by more than the rest
 # of its margin (run eco-09 left -3.9 ps on 2 endpoints), and this step
 # moves none.
+#
+# Then the latest clock sinks (flow/eco_insertion.tcl): one session lists
+# the entry gate copies whose registers clock later than the target at the
+# slow corner and whose paths keep their margin without the last trim ahead
+# of the gate, one checks shift hold, takes those trims off and routes the
+# changed nets, and after their extraction one session checks func and one
+# checks shift and writes the final database. The target keeps 10 ps below
+# the insertion limit of 350 ps, against run clean-03's 350.1 ps. The step
+# has its own input list, so that a change to it reruns this last step only.
+INSERTION_INPUTS := flow/eco_insertion.tcl flow/corners.tcl flow/eco_extract.tcl flow/picture.tcl flow/picture.py \
+	constraints/func.sdc constraints/shift.sdc
+INSERTION_TARGET := 340
+INSERTION_MARGIN := 5
+INSERTION_ENV = $(STAGE_ENV) ECT_INSERTION_TARGET=$(INSERTION_TARGET) ECT_INSERTION_MARGIN=$(INSERTION_MARGIN)
+
+$(BUILD)/insertion.inputs: $(BUILD)/eco.inputs FORCE
+	+@$(call write_inputs,$(INSERTION_INPUTS),'threads=$(THREADS)' 'target=$(INSERTION_TARGET)' 'margin=$(INSERTION_MARGIN)',$(BUILD)/6_final.odb)
+
 VT_ENV = $(STAGE_ENV) ECT_VT_INPUT=6_eco_func3.odb ECT_VT_SPEF=6_eco_vt.spef
-$(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func3.odb
+$(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/insertion.inputs $(BUILD)/6_eco_func3.odb
 	$(call ECO_EXTRACT,6_eco_func3.odb,6_eco_vt.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_vt_extract.log
 	$(VT_ENV) ECT_VT_MODE=find $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_find.log
 	$(VT_ENV) ECT_VT_MODE=func $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_func.log
 	$(VT_ENV) ECT_VT_MODE=shift $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_shift.log
+	$(INSERTION_ENV) ECT_INSERTION_MODE=find $(OPENROAD) flow/eco_insertion.tcl 2>&1 | tee $(BUILD)/6_eco_insertion_find.log
+	$(INSERTION_ENV) ECT_INSERTION_MODE=edit $(OPENROAD) flow/eco_insertion.tcl 2>&1 | tee $(BUILD)/6_eco_insertion_edit.log
+	$(call ECO_EXTRACT,6_eco_insertion.odb,6_eco_insertion.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_insertion_extract.log
+	$(INSERTION_ENV) ECT_INSERTION_MODE=func $(OPENROAD) flow/eco_insertion.tcl 2>&1 | tee $(BUILD)/6_eco_insertion_func.log
+	$(INSERTION_ENV) ECT_INSERTION_MODE=shift $(OPENROAD) flow/eco_insertion.tcl 2>&1 | tee $(BUILD)/6_eco_insertion_shift.log
 
-$(BUILD)/views.inputs: $(BUILD)/eco.inputs FORCE
+$(BUILD)/views.inputs: $(BUILD)/insertion.inputs FORCE
 	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.gds)
 
 $(BUILD)/6_final.gds: $(BUILD)/views.inputs | $(BUILD)/6_final.odb
