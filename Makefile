@@ -201,7 +201,8 @@ $(BUILD)/6_eco_func3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func2.odb
 # changed nets, and after their extraction one session checks func and one
 # checks shift and writes the final database. The target keeps 10 ps below
 # the insertion limit of 350 ps, against run clean-03's 350.1 ps. The step
-# has its own input list, so that a change to it reruns this last step only.
+# has its own input list, so that a change to it reruns the threshold step
+# and this step, whose input the threshold step writes, and not the rounds.
 INSERTION_INPUTS := flow/eco_insertion.tcl flow/corners.tcl flow/eco_extract.tcl flow/picture.tcl flow/picture.py \
 	constraints/func.sdc constraints/shift.sdc
 INSERTION_TARGET := 340
