@@ -60,6 +60,8 @@ Trims
 
 After the leaf trees are built, the stage reads the mean late arrival at the slow corner of the sinks below each register tap, macro tap and entry gate copy. The target is the latest mean of a register tap or an entry gate copy. Each branch that is early gets ``BUFx4f_ASAP7_75t_SL`` trims in series ahead of its tap buffer or its gate's CLK pin, one per 18 ps of lag. A branch within 13.5 ps of the target gets none. Each trim drives a single input and adds about the same delay. The stage makes up to five passes, because the target rises by 1 to 2 ps with each pass (run cts-14). Entry taps are not trimmed, because the copies below one tap drive different numbers of registers. Run cts-14 placed 5,001 trims, and its last target was 310.7 ps (``clock_read_tap_1``).
 
+The trims are set from placement estimates. Routed, a copy with one register far from it can come later than the rest: in run clean-03 ``u_table.entry[40].stored[30]``, 21.1 um from its copy ``clock_entry_40_gate_6_0_cell``, clocked at 350.1 ps at the slow corner, about 11 ps after every other sink. The last step of the ECO stage (``flow/eco_insertion.tcl``) therefore takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner with extracted parasitics, where func setup into its registers and enable, func hold out of its registers and shift hold out of them keep 5 ps after the trim's delay, and routes the trim's input net to the gate. In run clean-04 it took ``clock_trim_4901_cell`` (16.0 ps at the slow corner, 8.4 ps at the fast corner) off ahead of that copy, and the latest sink became ``u_table.head[54]`` at 339.2 ps in the step's own timing.
+
 Scan restitching
 ----------------
 
@@ -343,9 +345,9 @@ The latest sink is a table register below ``clock_buffer_entry_tap_6``. The earl
 Latency for the neighbours
 ==========================
 
-The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report on run eco-10, the signed-off layout, in ``make own-checks`` beside run signoff-07 (commit 3cf5374); they equal run eco-09's, since run eco-10 only swapped the threshold of 14 data-path cells and changed no clock cell or wire. Release 1.0, the layout of run eco-01, had a mean of 305.3 ps at the slow corner and 198.2 ps at the fast corner.
+The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report on run clean-04, the layout of release 1.2, in the own checks of its ``make signoff`` (commit d63c414). Release 1.1, the layout of run eco-10, had a mean of 304.9 ps at the slow corner and 198.0 ps at the fast corner, and release 1.0, the layout of run eco-01, 305.3 ps and 198.2 ps.
 
-.. list-table:: core_clk arrival at the flops in func, run eco-10, extracted
+.. list-table:: core_clk arrival at the flops in func, run clean-04, extracted
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -357,78 +359,78 @@ The ``core_clk`` latency that the neighbours sharing the clock should use is the
      - Skew (ps)
    * - slow, all
      - 12,669
-     - 304.9
-     - 276.1
-     - 347.5
-     - 71.5
+     - 305.1
+     - 271.9
+     - 339.2
+     - 67.3
    * - slow, read
      - 1,890
-     - 295.2
-     - 278.7
-     - 319.1
-     - 40.4
+     - 298.2
+     - 280.5
+     - 321.5
+     - 41.0
    * - slow, buffer
      - 7,298
      - 312.7
-     - 293.9
-     - 347.5
-     - 53.6
+     - 291.6
+     - 339.2
+     - 47.7
    * - slow, write
      - 3,071
-     - 291.8
-     - 276.1
-     - 304.3
-     - 28.2
+     - 290.6
+     - 271.9
+     - 305.1
+     - 33.2
    * - slow, control
      - 288
-     - 305.2
-     - 281.1
-     - 312.5
-     - 31.4
+     - 306.0
+     - 281.9
+     - 313.1
+     - 31.2
    * - slow, ungated
      - 122
-     - 315.5
-     - 308.2
-     - 324.3
-     - 16.1
+     - 314.8
+     - 307.2
+     - 323.4
+     - 16.2
    * - fast, all
      - 12,669
-     - 198.0
-     - 180.5
-     - 229.6
-     - 49.1
+     - 198.3
+     - 176.9
+     - 225.1
+     - 48.2
    * - fast, read
      - 1,890
-     - 194.9
-     - 182.3
-     - 214.6
-     - 32.4
+     - 197.3
+     - 183.6
+     - 216.7
+     - 33.1
    * - fast, buffer
      - 7,298
-     - 201.2
-     - 181.5
-     - 229.6
-     - 48.2
+     - 201.5
+     - 181.7
+     - 225.1
+     - 43.3
    * - fast, write
      - 3,071
-     - 191.0
-     - 180.5
-     - 201.2
-     - 20.7
+     - 189.7
+     - 176.9
+     - 202.0
+     - 25.1
    * - fast, control
      - 288
-     - 207.3
-     - 192.1
-     - 213.1
-     - 21.0
+     - 207.9
+     - 192.8
+     - 213.6
+     - 20.9
    * - fast, ungated
      - 122
-     - 209.8
-     - 204.8
-     - 215.2
-     - 10.4
+     - 209.1
+     - 204.0
+     - 214.5
+     - 10.5
 
-Insertion is 347.5 ps at the slow corner against 350 ps, at a table register below ``clock_buffer_entry_tap_6``, and 229.6 ps at the fast corner. The trunk spread is 20.9 ps and 16.3 ps, and the 2,412 port registers lie within 28.6 ps of the mean at the slow corner and 17.5 ps at the fast corner (worst ``u_wr_path.mc_wr_data[4]`` and ``[530]``). In shift, ``scan_clk`` reaches the same tree 156.2 ps (slow) and 109.6 ps (fast) later than ``core_clk`` does in func, over the repeaters from the west edge; skew and spreads are the same, and the mgmt registers sit +15.1 ps (slow) and -11.9 ps (fast) from the core registers' mean. In func they sit 117.5 ps and 60.0 ps after it, which the mgmt budgets, counted from the mgmt tree's own mean, do not see. The report's per-tap lines are in ``build/ect/clock_report.txt`` after ``make own-checks``. Every clock pin meets 60 ps of slew at the typical corner in run signoff-07 (59.6 ps); the SDC sets no clock slew limit, so the report prints the worst tree slew (192.9 ps at the input of ``clock_buffer_entry_tap_13_cell``) and holds it to none.
+Insertion is 339.2 ps at the slow corner against 350 ps, at ``u_table.head[54]`` below ``clock_buffer_entry_tap_6``, and 225.1 ps at the fast corner. The trunk spread is 22.1 ps and 18.2 ps, and the 2,412 port registers lie within 32.9 ps of the mean at the slow corner and 21.1 ps at the fast corner (worst ``u_wr_path.mc_wr_data[4]`` at both). In shift, ``scan_clk`` reaches the same tree 157.4 ps (slow) and 110.5 ps (fast) later than ``core_clk`` does in func, over the repeaters from the west edge; skew and spreads are the same, and the mgmt registers sit +14.2 ps (slow) and -12.7 ps (fast) from the core registers' mean. In func they sit 117.2 ps and 59.7 ps after it, which the mgmt budgets, counted from the mgmt tree's own mean, do not see. The report's per-tap lines are in ``build/ect/clock_report.txt`` after ``make own-checks``. Every clock pin meets 60 ps of slew at the typical corner in run clean-04 (59.1 ps); the SDC sets no clock slew limit, so the report prints the worst tree slew (190.9 ps at the input of ``clock_buffer_entry_tap_13_cell``) and holds it to none.
 
 Running the stage
 =================
@@ -450,7 +452,7 @@ To measure a database, run::
 Open items
 ==========
 
-* The routed figures above come from run eco-10, the layout of release 1.1, which runs signoff-07, signoff-08 and release-1.1 sign off. The build was not rebuilt from synthesis at the release commit (*Release notes*, section Known weaknesses).
+* The routed figures above come from run clean-04, the layout of release 1.2, which runs clean-04 and release-1.2 sign off. Its build ran from committed files in a clean checkout over three make calls (*Release notes*, Release 1.2).
 * The ECO stage trims the mgmt delay chain (``flow/eco_clock.tcl``) and repairs hold in shift, in its shift pass and again before the last round's route. In run eco-07 it added three chain buffers; the shift offsets of +15.1 ps and -11.9 ps pass on run eco-10, and every shift hold check passes in run signoff-07.
 * The SDC sets no ``set_max_transition -clock_path``, so the report prints the worst clock slew but holds it to no limit. Sign-off's electrical check holds the 320 ps Liberty limit, and its clock-pin slew check 60 ps at the typical corner.
 * The trims toggle whenever their branch is open. Moving the lag that all copies below one entry tap share into one chain ahead of that tap would save cells and power (*Design review*, row C4).

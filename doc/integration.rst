@@ -265,9 +265,9 @@ To see the check fail, add ``--break``. It then checks a copy of the views in wh
 Open items
 ==========
 
-* Release 1.1, run eco-10's layout at commit b78f691, is signed off: ``make signoff`` in a fresh clone of that commit (run signoff-08) and ``signoff run --release`` on the same build (run release-1.1) both end with ``SIGNOFF PASS``. The clone reused the kept build folder; the ECO's rounds were built by earlier commits and adopted, so the layout was not rebuilt from synthesis at that commit (*Release notes*, section Known weaknesses). Release 1.0, the older layout of run eco-01, is not signed off.
+* Release 1.2, run clean-04's layout, is signed off: ``make signoff`` (run clean-04) and ``signoff run --release`` on the same build (run release-1.2) both end with ``SIGNOFF PASS``, and every stage of the build ran from committed files in a clean checkout (*Release notes*, Release 1.2). Release 1.1, run eco-10's layout, was signed off too, but its ECO rounds were built by earlier commits and adopted. Release 1.0, the older layout of run eco-01, is not signed off.
 * The GDS of release 1.0 breaks DRC, LVS and the router's rules, because the ECO stage wrote its database after extraction had re-encoded the wires. Do not merge that GDS into a tape-out.
-* Small margins in release 1.1 (runs signoff-08 and release-1.1): func setup +11.0 ps and hold +6.1 ps at the fast corner, clock-pin slew 59.6 ps against 60 ps at the typical corner, insertion 347.5 ps against 350 ps. A top that times the block flat should check hold at the port registers again, since +6.1 ps is what the block keeps on its own.
-* The ``core_clk`` latency for the neighbours comes from run eco-10 (*Clock trunk*, section Latency for the neighbours): 304.9 ps mean at the slow corner and 198.0 ps at the fast corner. In shift the mgmt registers sit +15.1 ps and -11.9 ps from the core registers' mean. Release 1.0 (run eco-01) had 305.3 ps and 198.2 ps.
+* Small margins in release 1.2 (run clean-04): func setup +12.0 ps at the slow corner, hold +3.6 ps at the fast corner in both modes, port registers 32.9 ps from the mean against 35 ps, clock-pin slew 59.1 ps against 60 ps at the typical corner. A top that times the block flat should check hold at the port registers again, since +3.6 ps is what the block keeps on its own.
+* The ``core_clk`` latency for the neighbours comes from run clean-04 (*Clock trunk*, section Latency for the neighbours): 305.1 ps mean at the slow corner and 198.3 ps at the fast corner. In shift the mgmt registers sit +14.2 ps and -12.7 ps from the core registers' mean. Release 1.1 (run eco-10) had 304.9 ps and 198.0 ps, and release 1.0 (run eco-01) 305.3 ps and 198.2 ps.
 * The constraints set no clock slew limit. Only sign-off's electrical and clock-pin checks hold the tree's slew.
 * In release 1.0 the clock trunk's non-default rule draws M6 and M7 wires at twice the minimum width, which breaks the kit's rules M6.W.3 and M7.W.3 at every short piece and jog of a trunk net. Since run cts-15 the rule draws three times the minimum width, and runs signoff-04 to signoff-07 found no marker in the deck's sampled windows.

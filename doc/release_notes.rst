@@ -1,8 +1,8 @@
 ==========================
-Ironwork-ECT release 1.1
+Ironwork-ECT release 1.2
 ==========================
 
-Release 1.1 hands over the layout of run eco-10 at commit b78f691, built from the RTL frozen at commit 9a17b81. It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of that commit ended with ``SIGNOFF PASS`` and every own check passing, and ``signoff run signoff/ect.toml --release`` on the same build ended with ``SIGNOFF PASS ect: 28 passed`` (*Release 1.1* in the run records). The clone reused the kept build folder, and no stage reran, since every stage's inputs matched: the ECO's rounds were built by earlier commits and adopted, so the layout was not rebuilt from synthesis by this commit (section Known weaknesses).
+Release 1.2 hands over the layout of run clean-04, built from the RTL frozen at commit 9a17b81 by the flow at commit d63c414. It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` ended with ``SIGNOFF PASS`` and every own check passing (run clean-04), and ``signoff run signoff/ect.toml --release`` on the same build ended with ``SIGNOFF PASS ect: 28 passed`` (*Release 1.2* in the run records). Every stage of the build ran from committed files in one clean checkout, over three make calls: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views and the sign-off in run clean-04. Make reran in each call only the stages whose inputs had changed, and the inputs of every reused stage are those of commit d63c414.
 
 Contents
 ========
@@ -11,6 +11,120 @@ The views are built by ``make`` from a clean checkout into ``build/ect/views/``.
 
 Figures against the targets
 ===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - State
+   * - Read throughput per decoder
+     - at least 35.2 GB/s
+     - 70.41 GB/s, 2 decoders
+     - met
+   * - Write throughput
+     - at least 70.4 GB/s
+     - 70.41 GB/s
+     - met
+   * - Read latency without contention
+     - at most 10 cycles
+     - 5 cycles, in the bench and at the ports of the routed netlist
+     - met
+   * - Func setup, slow, typical and fast corner
+     - closed
+     - +12.0, +114.3 and +165.7 ps
+     - met
+   * - Hold and removal, both modes
+     - closed
+     - worst +3.6 ps (fast corner, both modes)
+     - met
+   * - core_clk insertion delay
+     - at most 350 ps
+     - 339.2 ps slow, 225.1 ps fast
+     - met
+   * - core_clk skew
+     - at most 80 ps
+     - 67.3 ps slow, 48.2 ps fast
+     - met
+   * - Gated share of core_clk flops
+     - at least 90%
+     - 99.0%
+     - met
+   * - SLVT share of cells
+     - at most 32%
+     - 16.2%
+     - met
+   * - Clock-pin slew, typical corner
+     - at most 60 ps
+     - 59.1 ps
+     - met
+   * - Scan chain length
+     - at most 1,000 flops
+     - 945 flops, 16 chains
+     - met
+   * - Die area
+     - at most 25,800 um2
+     - 25,761.1 um2
+     - met
+   * - Starting and final utilization
+     - 50% at the start
+     - 50.8% and 61.0% outside the macros and halos
+     - met
+   * - Static IR drop
+     - at most 2.5%
+     - 1.59% (11.1 mV)
+     - met
+   * - Power on the workload
+     - reported
+     - 126.4 mW
+     - reported
+   * - DRC, LVS, routing rules
+     - clean
+     - pass (DRC on the deck's 58 sampled windows of 288)
+     - met
+
+The figures come from run clean-04's ``make signoff`` and its own checks. Power and IR drop are estimates, because the macros' power is only what their typical Liberty states, and every path that touches a macro is timed on the macros' typical view at each corner.
+
+Open items
+==========
+
+Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
+
+* ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
+* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells, within both.
+
+Known weaknesses
+================
+
+* Small margins: hold +3.6 ps at the fast corner in both modes, func setup +12.0 ps at the slow corner, port registers 32.9 ps from the mean against 35 ps, clock-pin slew 59.1 ps against 60 ps at the typical corner.
+* The build ran in three make calls over commits de706ac, b8a3e1e and d63c414, each reusing the stages whose inputs had not changed. No single make call has run from synthesis to sign-off.
+* The last ECO step holds no limit of its own. It fails only on negative slack after its route, so a layout where no trim qualifies would pass the step with insertion over 350 ps and be caught by the clock report in the own checks. Its hold rule takes off the trim's fast delay from the worse of the two corners' hold. *Design review*, rows I1 to I8, lists these and the other findings on the step.
+* DRC runs on a sample of 58 of the die's 288 windows, and no run covered every window of this layout.
+* The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The equivalence of RTL and netlist rests on random simulation for 212 of 40,715 compare points, and is compared with scan_en held at 0.
+* The ECO stage's clock buffer for clock-pin slew (``eco_clock_N``) is never inserted, because the stage looks its load pins up under wrongly escaped names, and the stage's log still reports it as added. The layout holds no such cell, and its worst clock pin, ``u_table.entry[13].stored[22]/CLK``, meets the 60 ps limit by 0.9 ps (*Design review*, row E1).
+* The ECO's repairs estimate changed nets with twice the signal wire resistance, which reads paths on those nets up to about 40 ps worse than the route does; repair_timing then stops on them (RSZ-0062).
+* The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
+
+Changes since release 1.1
+=========================
+
+* The ECO's last shift hold repair keeps its buffers off the nets of func setup paths under 50 ps (run eco-11), since a hold buffer on ``d2d_wr_valid`` cost 4.3 ps of setup in a build from synthesis (run clean-02).
+* A last ECO step (``flow/eco_insertion.tcl``) takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where setup and hold keep 5 ps after the trim's delay. In run clean-04 it took one trim off ahead of ``clock_entry_40_gate_6_0_cell``, and insertion fell from 350.1 to 339.2 ps.
+* Every stage of the layout ran from committed files in a clean checkout.
+
+Release 1.1
+===========
+
+Release 1.1 hands over the layout of run eco-10 at commit b78f691, built from the RTL frozen at commit 9a17b81. It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of that commit ended with ``SIGNOFF PASS`` and every own check passing, and ``signoff run signoff/ect.toml --release`` on the same build ended with ``SIGNOFF PASS ect: 28 passed`` (*Release 1.1* in the run records). The clone reused the kept build folder, and no stage reran, since every stage's inputs matched: the ECO's rounds were built by earlier commits and adopted, so the layout was not rebuilt from synthesis by this commit (section Known weaknesses).
+
+Contents
+--------
+
+The views are built by ``make`` from a clean checkout into ``build/ect/views/``. *Integration*, section Views, lists each file, how it is rebuilt and which figures are estimates. The buffer and log macros are placed without layout in the GDS, because the kit ships none for them.
+
+Figures against the targets
+---------------------------
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +201,7 @@ Figures against the targets
 The figures come from the release run's ``make signoff`` and its own checks (run signoff-08, the same figures as run signoff-07). Power and IR drop are estimates, because the macros' power is only what their typical Liberty states, and every path that touches a macro is timed on the macros' typical view at each corner.
 
 Open items
-==========
+----------
 
 Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
 
@@ -95,7 +209,7 @@ Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
 * ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; run signoff-03 counted 58,204 synthesised cells, within both.
 
 Known weaknesses
-================
+----------------
 
 * The build was not rebuilt from synthesis at the release commit. The shift pass and the three func rounds of the ECO ran under commits f12c7b7, fc1d62b and a30301a (runs eco-07 to eco-09) and were adopted with ``make -t``; the shift pass read the shift constraints in their older order, so a clean build would repair differently there. Only the threshold step (run eco-10) ran under the code of this release. A build from synthesis in a fresh clone of a later commit with the same stage inputs (runs clean-01 and clean-02) matched the kept build byte for byte through the clock tree, and its detailed route differed slightly (786,724 against 786,694 um of wire). Its ECO rounds and sign-off then ran to the end and gave ``SIGNOFF FAIL`` on one func setup path, -4.3 ps from ``d2d_wr_valid`` into ``u_flow.write_gate_enable``, because the last shift hold repair put a hold buffer on that port's net. So the release's closure is not reproduced by a build from synthesis with this release's flow. A later commit keeps those buffers off short func paths (run eco-11). With it, the same build's ECO, views and sign-off ran again from the route (run clean-03, commit b8a3e1e): ``SIGNOFF PASS`` with func setup +12.0 ps, but the clock report's insertion missed, 350.1 ps against 350 ps at ``u_table.entry[40].stored[30]``, which is also release 1.1's latest sink (347.5 ps). So no build from synthesis has yet met every check and every own check.
 * Small margins: func setup +11.0 ps at the slow corner, hold +6.1 ps at the fast corner, clock-pin slew 59.6 ps against 60 ps, insertion 347.5 ps against 350 ps.
@@ -106,7 +220,7 @@ Known weaknesses
 * The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
 
 Changes since release 1.0
-=========================
+-------------------------
 
 * The clock stage draws the trunk at three times the minimum width on M6 and M7 (run cts-15), which the kit's rules M6.W.3 and M7.W.3 allow.
 * The routing stage repairs setup twice at global route (run route-04).
@@ -117,7 +231,7 @@ Changes since release 1.0
 Release 1.0
 ===========
 
-Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and so did the release run on the same build, in which 23 checks passed and routing, DRC, LVS, slack, clocks and electrical failed (*Release 1.0* in the run records). Its open items are listed below. Use release 1.1 instead.
+Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and so did the release run on the same build, in which 23 checks passed and routing, DRC, LVS, slack, clocks and electrical failed (*Release 1.0* in the run records). Its open items are listed below. Use release 1.2 instead.
 
 Contents of 1.0
 ---------------

@@ -18,8 +18,8 @@ One own check missed, so ``make signoff`` ended with ``Error 1``::
   MISS  func slow: insertion 350.1 ps, limit 350
   own-checks: FAIL ECT_DB=build/ect/6_final.odb ECT_THREADS=14 openroad -exit -no_init scripts/clock_report.tcl
 
-Every other own check passed. The build is not signed off under the
-issue's terms (every own check passing), and it is not a release.
+Every other own check passed. The build is not signed off by the
+project's bar (every own check passing), and it is not a release.
 ``--record`` wrote its figures to the clone's ``runs/signoff.csv``, which
 was not brought back: ``runs/signoff.csv`` keeps release 1.1's figures.
 

@@ -648,3 +648,23 @@ reached, so the figure does not exist.
      - 0
      - 12,267
      - ``clean-03.rst``
+   * - clean-04
+     - d63c414
+     - threshold step, a new last ECO step that takes the last trim off the latest entry gate copy, views, sign-off and own checks on clean-03's rounds, in the clean clone: ``SIGNOFF PASS`` and every own check passes (insertion 339.2 ps, skew 67.3 ps)
+     - +12.0
+     - 0.0
+     - +3.6 (fast)
+     - 0
+     - 0
+     - 12,267
+     - ``clean-04.rst``
+   * - release-1.2
+     - 329a019
+     - ``signoff run --release`` on run clean-04's build in the clean clone: ``SIGNOFF PASS ect: 28 passed``; release 1.2
+     - +12.0
+     - 0.0
+     - +3.6 (fast)
+     - 0
+     - 0 judged
+     - 12,267
+     - ``release-1.2.rst``

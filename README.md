@@ -2,42 +2,42 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout of release 1.1, run eco-10](runs/pictures/release-1.1.png)
+![Routed layout of release 1.2, run clean-04](runs/pictures/clean-04.png)
 
-The block is **signed off**. Release 1.1 is run eco-10's layout at commit b78f691: `make signoff SIGNOFF_ARGS=--record` in a fresh clone of that commit ended with `SIGNOFF PASS ect: 27 passed` and every own check passing (run signoff-08), and `signoff run signoff/ect.toml --release` on the same build with `SIGNOFF PASS ect: 28 passed` (run release-1.1, [runs/release-1.1.rst](runs/release-1.1.rst)). The layout has the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage: a shift pass and three func rounds on parasitics extracted from the round before, each routing every signal net and the clock trunk again, with useful skew at a few capture flops from the second round on and hold repaired in shift once more before the last route, and then a last step that swaps the 14 cells of the setup paths that the last route left (-3.9 ps, run eco-09) to a lower threshold of the same cell, which changes no wire (run eco-10).
+The block is **signed off**. Release 1.2 is run clean-04's layout, built from committed files in a clean checkout: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views, the sign-off run and the own checks in run clean-04 at commit d63c414. Make reran in each run only the stages whose inputs had changed. `make signoff SIGNOFF_ARGS=--record` in run clean-04 ended with `SIGNOFF PASS ect: 27 passed` and every own check passing ([runs/clean-04.rst](runs/clean-04.rst)), and `signoff run signoff/ect.toml --release` on the same build with `SIGNOFF PASS ect: 28 passed` (run release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)). The layout has the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage. Its shift pass and three func rounds work on parasitics extracted from the round before, and each round routes every signal net and the clock trunk again, with useful skew at a few capture flops from the second round on and hold repaired in shift once more before the last route, off the nets of func setup paths under 50 ps (run eco-11). A threshold step then swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire, and the last step takes the last trim off an entry gate copy whose registers clock after 340 ps at the slow corner (run clean-04).
 
-Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The release's clone reused the kept build folder and no stage reran, since every stage's inputs matched; the ECO's shift pass and rounds were built by earlier commits and adopted, and no `make signoff` from synthesis has been run to its end on this flow. A build from synthesis in a fresh clone of commit 1de6ec3, whose flow inputs equal the release's, ran every stage and the sign-off (runs clean-01 and clean-02, [runs/clean-02.rst](runs/clean-02.rst)) and ended `SIGNOFF FAIL` on one func setup path at the slow corner, -4.3 ps from `d2d_wr_valid` into `u_flow.write_gate_enable`, with every other check and every own check passing. That build's route differed slightly from the kept build's, and the ECO's last shift hold repair put a hold buffer on that port's net. The ECO stage now keeps those buffers off the nets of func setup paths under 50 ps. On clean-02's second round this gave +12.0 ps setup and +3.6 ps hold in sign-off's timing check (run eco-11, [runs/eco-11.rst](runs/eco-11.rst)), Run clean-03 then took the same build from its route through the ECO, the views, the sign-off and the own checks at commit b8a3e1e ([runs/clean-03.rst](runs/clean-03.rst)): `SIGNOFF PASS ect: 27 passed` with func setup +12.0 ps, and every own check passing but one, the clock report's insertion, 350.1 ps against 350 ps at the slow corner at `u_table.entry[40].stored[30]` (347.5 ps in release 1.1, the same register). So no build from synthesis has yet met every check and every own check at once ([doc/release_notes.rst](doc/release_notes.rst), section Known weaknesses).
+Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The margins are thin (hold +3.6 ps at the fast corner, port registers 32.9 ps against 35 ps, clock-pin slew 59.1 ps against 60 ps), and the known weaknesses are listed in [doc/release_notes.rst](doc/release_notes.rst). Release 1.1 (run eco-10's layout at commit b78f691) was signed off too, but its ECO rounds were built by earlier commits and adopted.
 
 ## Targets and results
 
-Figures come from the release runs on run eco-10's layout (commit b78f691): run signoff-08, its own checks and run release-1.1; run signoff-07 (commit 3cf5374) gave the same figures. The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
+Figures come from run clean-04 (commit d63c414): its sign-off run, its own checks and run release-1.2 on the same build. The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | signoff-08, `test=workload` | met |
-| Write throughput | at least 70.4 GB/s | 70.41 GB/s | signoff-08, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | signoff-08 (`scripts/read_latency.py`) | met |
-| Setup, both modes | closed | func +11.0 ps at the slow corner, +115.5 ps typical, +165.2 ps fast; shift +5,763.8 ps slow | signoff-08 | met |
-| Hold, both modes | closed | every hold and removal check passes at every corner; worst +6.1 ps (fast) | signoff-08 | met |
-| core_clk insertion delay | at most 350 ps | 347.5 ps slow, 229.6 ps fast, extracted | signoff-08 (`scripts/clock_report.tcl`) | met |
-| core_clk skew | at most 80 ps | 71.5 ps slow, 49.1 ps fast | signoff-08 | met |
-| Regional trunks within 30 ps | 30 ps | 20.9 ps slow, 16.3 ps fast | signoff-08 | met |
-| Port registers from the mean arrival | 35 ps | 28.6 ps slow, 17.5 ps fast | signoff-08 | met |
-| Mgmt tree from the core mean in shift | 35 ps | +15.1 ps slow, -11.9 ps fast | signoff-08 | met |
-| core_clk flops behind a regional gate | at least 90% | 99.0% | signoff-08 | met |
-| SLVT share of cells | at most 32% | 16.2% | signoff-08 | met |
-| Clock-pin slew, typical corner | at most 60 ps | 59.6 ps, no pin over | signoff-08 | met |
-| Slew, all pins | at most 320 ps | no pin over | signoff-08 | met |
-| Die area | at most 25,800 um2 | 25,761.1 um2 | signoff-08 | met |
-| Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | signoff-08 (`scripts/check_floorplan.tcl`) | met |
-| Final utilization | no limit | 61.1% outside the macros and halos | signoff-08 (`scripts/utilization.tcl`) | reported |
-| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | signoff-08 | met (estimate, macros by their stated power) |
-| Power, workload | reported | 126.5 mW | signoff-08 | reported (estimate) |
-| LVS | clean | pass | signoff-08 | met |
-| DRC and routing rules | no error beyond a stock block's | DRC: 0 judged markers in 58 of 288 windows, and in three more draws of 58 (run drc-seeds); router rules: pass | signoff-08 | met (DRC on the sampled windows) |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | signoff-08 (`scripts/scan_shift.py`) | met |
-| Mutants caught | 85% and 70% | 100% and 100% | signoff-08 | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | signoff-08 | met |
+| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | clean-04, `test=workload` | met |
+| Write throughput | at least 70.4 GB/s | 70.41 GB/s | clean-04, `test=workload` | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | clean-04 (`scripts/read_latency.py`) | met |
+| Setup, both modes | closed | func +12.0 ps at the slow corner, +114.3 ps typical, +165.7 ps fast; shift +5,792.6 ps slow | clean-04 | met |
+| Hold, both modes | closed | every hold and removal check passes at every corner; worst +3.6 ps (fast, both modes) | clean-04 | met |
+| core_clk insertion delay | at most 350 ps | 339.2 ps slow, 225.1 ps fast, extracted | clean-04 (`scripts/clock_report.tcl`) | met |
+| core_clk skew | at most 80 ps | 67.3 ps slow, 48.2 ps fast | clean-04 | met |
+| Regional trunks within 30 ps | 30 ps | 22.1 ps slow, 18.2 ps fast | clean-04 | met |
+| Port registers from the mean arrival | 35 ps | 32.9 ps slow, 21.1 ps fast | clean-04 | met |
+| Mgmt tree from the core mean in shift | 35 ps | +14.2 ps slow, -12.7 ps fast | clean-04 | met |
+| core_clk flops behind a regional gate | at least 90% | 99.0% | clean-04 | met |
+| SLVT share of cells | at most 32% | 16.2% | clean-04 | met |
+| Clock-pin slew, typical corner | at most 60 ps | 59.1 ps, no pin over | clean-04 | met |
+| Slew, all pins | at most 320 ps | no pin over | clean-04 | met |
+| Die area | at most 25,800 um2 | 25,761.1 um2 | clean-04 | met |
+| Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | clean-04 (`scripts/check_floorplan.tcl`) | met |
+| Final utilization | no limit | 61.0% outside the macros and halos | clean-04 (`scripts/utilization.tcl`) | reported |
+| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | clean-04 | met (estimate, macros by their stated power) |
+| Power, workload | reported | 126.4 mW | clean-04 | reported (estimate) |
+| LVS | clean | pass | clean-04 | met |
+| DRC and routing rules | no error beyond a stock block's | DRC: 0 judged markers in 58 of 288 windows; router rules: pass | clean-04 | met (DRC on the sampled windows) |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | clean-04 (`scripts/scan_shift.py`) | met |
+| Mutants caught | 85% and 70% | 100% and 100% | clean-04 | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | clean-04 | met |
 
 ## Using the repository
 
@@ -61,7 +61,7 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then three func rounds, each on parasitics extracted in a session of its own from the round before, that repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; the last round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; a last step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`), `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then three func rounds, each on parasitics extracted in a session of its own from the round before, that repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; the last round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, and routes that net (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, the whole sign-off run, then the project's own checks. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
