@@ -198,19 +198,22 @@ $(BUILD)/6_eco_func3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func2.odb
 # the entry gate copies whose registers clock later than the target at the
 # slow corner and whose paths keep their margin without the last trim ahead
 # of the gate, one checks shift hold, takes those trims off and routes the
-# changed nets, and after their extraction one session checks func and one
-# checks shift and writes the final database. The target keeps 10 ps below
+# changed nets, and after their extraction one session checks func and the
+# latest sink against the insertion limit, and one checks shift and writes
+# the final database. The target keeps 10 ps below
 # the insertion limit of 350 ps, against run clean-03's 350.1 ps. The step
 # has its own input list, so that a change to it reruns the threshold step
 # and this step, whose input the threshold step writes, and not the rounds.
 INSERTION_INPUTS := flow/eco_insertion.tcl flow/corners.tcl flow/eco_extract.tcl flow/picture.tcl flow/picture.py \
 	constraints/func.sdc constraints/shift.sdc
 INSERTION_TARGET := 340
+INSERTION_LIMIT := 350
 INSERTION_MARGIN := 5
-INSERTION_ENV = $(STAGE_ENV) ECT_INSERTION_TARGET=$(INSERTION_TARGET) ECT_INSERTION_MARGIN=$(INSERTION_MARGIN)
+INSERTION_ENV = $(STAGE_ENV) ECT_INSERTION_TARGET=$(INSERTION_TARGET) ECT_INSERTION_LIMIT=$(INSERTION_LIMIT) \
+	ECT_INSERTION_MARGIN=$(INSERTION_MARGIN)
 
 $(BUILD)/insertion.inputs: $(BUILD)/eco.inputs FORCE
-	+@$(call write_inputs,$(INSERTION_INPUTS),'threads=$(THREADS)' 'target=$(INSERTION_TARGET)' 'margin=$(INSERTION_MARGIN)',$(BUILD)/6_final.odb)
+	+@$(call write_inputs,$(INSERTION_INPUTS),'threads=$(THREADS)' 'target=$(INSERTION_TARGET)' 'limit=$(INSERTION_LIMIT)' 'margin=$(INSERTION_MARGIN)',$(BUILD)/6_final.odb)
 
 VT_ENV = $(STAGE_ENV) ECT_VT_INPUT=6_eco_func3.odb ECT_VT_SPEF=6_eco_vt.spef
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/insertion.inputs $(BUILD)/6_eco_func3.odb

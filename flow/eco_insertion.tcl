@@ -1,37 +1,9 @@
-# Ironwork-ECT ECO: the latest clock sinks, on the routed database
-#
-# The last step of the ECO stage, after the threshold swaps of
-# flow/eco_vt.tcl. The clock stage trims each entry gate of the table to the
-# latest tap with buffers in series ahead of its clock pin (flow/cts.tcl),
-# from placement estimates. Routed, an entry gate copy with one register far
-# from it comes later than the rest: run clean-03 measured its latest sink,
-# u_table.entry[40].stored[30], at 350.1 ps against the insertion limit of
-# 350 ps of the specification's clock section, about 11 ps after every other
-# sink, behind four trims and a 21 um wire from its gate copy. This step
-# takes the last trim off each entry gate copy whose registers clock later
-# than ECT_INSERTION_TARGET at the slow corner, so that the latest branch
-# comes earlier instead of the rest coming later.
-#
-# A gate whose clock comes earlier by the trim's delay gives that delay from
-# the setup of the paths that its registers and its enable capture, and from
-# the hold of the paths that its registers launch. A trim is taken off only
-# where each keeps ECT_INSERTION_MARGIN ps after the trim's delay: func setup
-# at the slow corner and func hold at the fast corner in the find session,
-# shift hold in the edit session.
-#
-# ECT_INSERTION_MODE=find reads the database that the threshold step wrote
-# (6_final.odb) and its extraction with the func constraints, and lists the
-# trims. ECT_INSERTION_MODE=edit reads the same with the shift constraints,
-# drops the trims whose registers would miss shift hold, takes the rest off,
-# routes the changed nets and writes 6_eco_insertion.odb. ECT_INSERTION_MODE
-# func and shift read that database and its own extraction, check setup and
-# hold in func and hold in shift, and the shift session writes the final
-# database and its files. Each session fails if a check fails; nothing is
-# waived here.
+# Ironwork-ECT ECO: latest clock sinks
 
 set build $::env(ECT_BUILD)
 set mode $::env(ECT_INSERTION_MODE)
 set target $::env(ECT_INSERTION_TARGET)
+set limit $::env(ECT_INSERTION_LIMIT)
 set margin $::env(ECT_INSERTION_MARGIN)
 set start [clock seconds]
 
@@ -121,11 +93,16 @@ proc worst_slack {pins side} {
   return $worst
 }
 
-# The registers that a gate's output drives
+# The registers that a gate's output drives, or "" if it drives any
+# buffer, inverter or gate, whose flops the slacks below would not reach
 proc gate_registers {gate} {
   set registers {}
   foreach pin [get_pins -of_objects [get_nets -of_objects [output_pin $gate]] -filter "direction == input"] {
-    lappend registers [get_cells -of_objects $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]]} {
+      return ""
+    }
+    lappend registers $cell
   }
   return $registers
 }
@@ -201,11 +178,22 @@ if {$mode eq "find"} {
       progress [format "%s (%.1f ps) behind gate %s, which has no trim of its own: left alone" $name $arrival $gate_name]
       continue
     }
-    # The trim's delay at each corner, from its input to its output
+
+    # Leave a copy with one trim alone: the trim's input is then a shared
+    # leaf net, whose new route would move every other copy on it
     set trim_in [get_pins $trim/A]
+    if {[llength [get_pins -of_objects [get_nets -of_objects $trim_in]]] != 2} {
+      progress [format "%s (%.1f ps) behind gate %s, whose trim %s hangs on a shared net: left alone" $name $arrival $gate_name $trim]
+      continue
+    }
+    # The trim's delay at each corner, from its input to its output
     set slow_delay [expr {[ps $trim_pin arrival_max_rise] - [ps $trim_in arrival_max_rise]}]
     set fast_delay [expr {[ps $trim_pin arrival_min_rise] - [ps $trim_in arrival_min_rise]}]
     set registers [gate_registers $gate]
+    if {$registers eq ""} {
+      progress [format "%s (%.1f ps) behind gate %s, which drives a clock cell: left alone" $name $arrival $gate_name]
+      continue
+    }
     set captures [concat [get_pins $gate_name/ENA] [get_pins $gate_name/SE]]
     set launches {}
     foreach register $registers {
@@ -219,12 +207,17 @@ if {$mode eq "find"} {
     }
     set text [format "%s (%.1f ps) behind gate %s with %d registers, trim %s of %.1f ps slow and %.1f ps fast, setup in %.1f ps, hold out %.1f ps" \
       $name $arrival $gate_name [llength $registers] $trim $slow_delay $fast_delay $setup $hold]
-    if {$setup - $slow_delay < $margin || $hold - $fast_delay < $margin} {
+    # Hold slack is the worse of the two corners, so the larger delay goes
+    set delay [expr {max($slow_delay, $fast_delay)}]
+    if {$setup - $slow_delay < $margin || $hold - $delay < $margin} {
       progress "$text: left alone, a margin of $margin ps is not kept"
       continue
     }
     progress "$text: taken off"
-    dict set trims $gate_name [list $trim $slow_delay $fast_delay]
+    # List the database names, which escape brackets that timing names do not
+    set gate_db [[sta::sta_to_db_inst $gate] getName]
+    set trim_db [[sta::sta_to_db_inst [get_cells $trim]] getName]
+    dict set trims $gate_db [list $trim_db $slow_delay $fast_delay]
   }
   set file [open $trim_file.part w]
   dict for {gate entry} $trims {
@@ -257,15 +250,23 @@ if {$mode eq "edit"} {
   set kept {}
   foreach line $trims {
     lassign $line gate trim slow_delay fast_delay
+    set gate_cell [get_cells -quiet $gate]
+    if {[llength $gate_cell] != 1} {
+      error "eco insertion: no cell $gate"
+    }
+    set registers [gate_registers $gate_cell]
+    if {$registers eq ""} {
+      error "eco insertion: $gate drives a clock cell"
+    }
     set launches {}
-    foreach register [gate_registers [get_cells $gate]] {
+    foreach register $registers {
       lappend launches {*}[launch_pins $register]
     }
     set hold [worst_slack $launches min]
     if {$hold eq ""} {
       error "eco insertion: untimed launch pins below $gate in shift"
     }
-    if {$hold - $fast_delay < $margin} {
+    if {$hold - max($slow_delay, $fast_delay) < $margin} {
       progress [format "%s: shift hold out %.1f ps, trim %s left on" $gate $hold $trim]
       continue
     }
@@ -308,7 +309,7 @@ if {$mode eq "edit"} {
   progress "[llength $kept] of [llength $trims] trims taken off"
 
   # Fill the rows where the trims stood and route the changed nets. The
-  # router keeps every other wire as written.
+  # router keeps the other wires, though their extraction can shift slightly.
   if {[llength $kept] > 0} {
     filler_placement $fillers
     check_placement
@@ -337,9 +338,14 @@ if {$mode eq "edit"} {
   exit
 }
 
-# func and shift: check the extracted result
-lassign [latest_sink] where latest
-progress [format "latest sink %s at %.1f ps" $where $latest]
+# Check the extracted result; the insertion limit holds in func
+if {$mode eq "func"} {
+  lassign [latest_sink] where latest
+  progress [format "latest sink %s at %.1f ps, limit %s ps" $where $latest $limit]
+  if {$latest > $limit} {
+    error [format "eco insertion: latest sink %s at %.1f ps, over the limit of %s ps" $where $latest $limit]
+  }
+}
 if {[sta::worst_slack_cmd min] < 0} {
   error [format "eco insertion: %s hold misses (%s ps)" $mode [sta::format_time [sta::worst_slack_cmd min] 1]]
 }
