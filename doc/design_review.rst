@@ -266,32 +266,32 @@ Rows I1 to I8 come from checking the last step of the ECO stage (``flow/eco_inse
      - The step never holds its result to a limit. The func and shift sessions print the latest sink and fail only on negative slack, so a layout where no trim qualifies, or where the route makes a sink later, passes the step with insertion over 350 ps. Skew and the port register offsets are not read either. In the shift session ``-clock core_clk`` names no clock, and the latest sink that it prints (496.7 ps in run clean-04) is a ``scan_clk`` figure.
      - minor
      - Fail the func session when the latest sink is later than the target, and drop the latest sink line from the shift session.
-     - The clock report in the own checks of ``make signoff``
+     - Fixed in commit a892970: the func session fails on a latest sink over 350 ps (seen to fail with the limit set to 330 ps on run clean-04's result), and the shift session prints no sink. Run clean-05 gives the same layout.
    * - I2
      - The hold rule pairs the wrong corner's delay. ``slack_min`` is the worse of the slow and fast corners, and the rule takes off the trim's fast delay. Where the slow corner's hold is the worse one, the trim's slow delay (16.0 ps against 8.4 ps in run clean-04) is not allowed for.
      - minor
      - Take off the larger of the two delays.
-     - The func and shift sessions after the route, which fail on any hold miss
+     - Fixed in commit a892970 (run clean-05: the same trim qualifies, 29.5 ps of hold against 16.0 ps)
    * - I3
      - Flops behind a useful-skew buffer are skipped. ``gate_registers`` takes the cells on the gate's output net, and an ``eco_skew`` buffer there gives only an input pin, which has no slack to read, so the flops that it delays for setup are never checked. No entry gate copy drives such a buffer in run clean-04.
      - minor
      - Walk through buffers to the flops, or leave such a gate alone.
-     - The func and shift sessions after the route
+     - Fixed in commit a892970: a gate that drives a buffer, inverter or gate is left alone. No such case arose in run clean-05, so the branch has not run.
    * - I4
      - A copy with a single trim would lose it onto the entry tap's leaf net, and the step would strip and route that whole net again, moving the clock of every other copy on it. Every entry gate copy has two to five trims in run clean-04 (11, 607, 657 and 80 copies with two, three, four and five).
      - minor
      - Take a trim off only where its input net has one load.
-     - Nothing in the step. The clock report would show the moved branch.
+     - Fixed in commit a892970. No such case arose in run clean-05, so the branch has not run.
    * - I5
      - The trim list holds timing names, with the brackets unescaped, and the edit session looks the gate up in the database, which holds original entry gates escaped (``u_table.entry[0].u_gate.icg``). Such a gate stops the edit session with an error, so 128 of 1,355 gates cannot be handled. It fails loudly and does not pass silently.
      - minor
      - Write the database name into the list.
-     - The edit session's error
+     - Fixed in commit a892970: the list holds database names and the edit session finds the gate's registers by that name. Run clean-05 handled a copy without brackets; no original gate was late, so the bracketed case has not run.
    * - I6
      - The comment above the route says that the router keeps every other wire as written. The extraction after the step differs on 159 other nets, among them ``clock_root`` and the spines (+0.42% on ``clock_write_spine1_0``, at most +1.44% on a signal net). Slack is unchanged to 0.1 ps, and both check sessions time the new extraction.
      - note
      - Reword the comment.
-     - The func and shift sessions after the route
+     - Fixed in commit a892970
    * - I7
      - Shift setup is not held by the rule or checked after the route, and the new wire gets no antenna check of its own. Shift setup is +5,791.7 ps.
      - note

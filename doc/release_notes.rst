@@ -99,7 +99,7 @@ Known weaknesses
 
 * Small margins: hold +3.6 ps at the fast corner in both modes, func setup +12.0 ps at the slow corner, port registers 32.9 ps from the mean against 35 ps, clock-pin slew 59.1 ps against 60 ps at the typical corner.
 * The build ran in three make calls over commits de706ac, b8a3e1e and d63c414, each reusing the stages whose inputs had not changed. No single make call has run from synthesis to sign-off.
-* The last ECO step holds no limit of its own. It fails only on negative slack after its route, so a layout where no trim qualifies would pass the step with insertion over 350 ps and be caught by the clock report in the own checks. Its hold rule takes off the trim's fast delay from the worse of the two corners' hold. *Design review*, rows I1 to I8, lists these and the other findings on the step.
+* In the flow of commit d63c414 the last ECO step held no limit of its own, and its hold rule took off the trim's fast delay from the worse of the two corners' hold (*Design review*, rows I1 to I8). Commit a892970 fixes both and four smaller findings, and run clean-05 rebuilt the step with it into the same layout, byte for byte, with the same sign-off figures. Three of the new branches (a copy that drives a clock cell, a trim on a shared net and a bracketed original gate) did not arise and have not run.
 * DRC runs on a sample of 58 of the die's 288 windows, and no run covered every window of this layout.
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. The equivalence of RTL and netlist rests on random simulation for 212 of 40,715 compare points, and is compared with scan_en held at 0.
 * The ECO stage's clock buffer for clock-pin slew (``eco_clock_N``) is never inserted, because the stage looks its load pins up under wrongly escaped names, and the stage's log still reports it as added. The layout holds no such cell, and its worst clock pin, ``u_table.entry[13].stored[22]/CLK``, meets the 60 ps limit by 0.9 ps (*Design review*, row E1).

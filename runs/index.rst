@@ -668,3 +668,13 @@ reached, so the figure does not exist.
      - 0 judged
      - 12,267
      - ``release-1.2.rst``
+   * - clean-05
+     - a892970
+     - threshold step, the last ECO step with the review's fixes, views, sign-off and own checks in the clean clone: the same layout as clean-04 byte for byte, ``SIGNOFF PASS`` and every own check passes
+     - +12.0
+     - 0.0
+     - +3.6 (fast)
+     - 0
+     - 0
+     - 12,267
+     - ``clean-05.rst``
