@@ -173,3 +173,18 @@ in 11 minutes::
   PASS  sdc          22 of 22 items passed, 174 s
   check_floorplan: pass
   ci: passed in 11 minutes
+
+Run ci-15 on a fresh clone of commit 8a14c92 (the last ECO step with its
+fixes, and the records of release 1.2 and runs clean-04 and clean-05),
+with an empty HOME, passed in 12 minutes::
+
+  PASS  design       14 of 14 items passed, 27 s
+  PASS  bench        13 of 13 items passed, 110 s
+  PASS  coverage     3 of 3 items passed, 117 s
+  PASS  mutants      2 of 2 items passed, 233 s
+  PASS  placement    2 of 2 items passed, 20 s
+  PASS  exceptions   3 of 3 items passed, 204 s
+  PASS  constrained  19 of 19 items passed, 205 s
+  PASS  sdc          22 of 22 items passed, 208 s
+  check_floorplan: pass
+  ci: passed in 12 minutes
