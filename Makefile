@@ -114,6 +114,7 @@ CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/port_buffers.tcl flow/picture.t
 ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
 	flow/route_picture.py constraints/func.sdc
 ECO_INPUTS := flow/eco.tcl flow/eco_skew.tcl flow/eco_vt.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl \
+	flow/eco_route.tcl flow/eco_judge.tcl flow/eco_pick.py flow/eco_round_result.sh \
 	scripts/clock_report.tcl flow/corners.tcl flow/names.tcl \
 	flow/picture.tcl flow/picture.py constraints/func.sdc constraints/shift.sdc
 VIEW_INPUTS := flow/final.tcl flow/corner_views.tcl flow/route_picture.py constraints/func.sdc \
@@ -148,43 +149,54 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 	+@$(call write_inputs,$(ECO_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.odb)
 
 # Repair hold in shift first and then func, each in a session with its own
-# constraints, since one OpenSTA session holds one mode. Each pass reads the
-# parasitics of its input from a session of its own, and each func round
-# measures the clock-pin slew at the typical corner in another, then routes
-# every signal net and the clock trunk nets again in detail from their
-# guides, since routing only the changed nets did not converge (runs eco-03
-# and eco-05). The second func round repairs on the extraction of the first
-# one's route, which moved the paths (run eco-07), and adds the useful skew
-# of flow/eco_skew.tcl; its full route converges as the first one's does.
-# The third round repeats the second on its result, which left one
-# endpoint at -6.2 ps (run eco-08), and repairs hold in shift once more
-# between its func repairs and its route, in a session of its own: after
-# two func rounds, run eco-08 missed shift hold by 5.9 ps. Each round is a
-# target of its own, so that a failed round restarts from the one before.
+# constraints, since one OpenSTA session holds one mode. Each func round
+# measures the clock-pin slew at the typical corner in a session of its own,
+# then routes every signal net and the clock trunk nets again in detail from
+# their guides, since routing only the changed nets did not converge (runs
+# eco-03 and eco-05). Such a route is a new draw: in run fresh-01 the second
+# round took a routed +0.8 ps to -16.3 ps. Each routed round is therefore
+# extracted and timed in func and shift in sessions of their own
+# (flow/eco_round_result.sh), and the next round starts from the better of
+# the round and its input, a round that ends worse being reported as such.
+# Once the choice meets the margins of flow/eco_pick.py, the rounds that
+# are left are not run. The second round adds the useful skew of
+# flow/eco_skew.tcl. The third round also repairs hold in shift between its
+# func repairs and its route, in a session of its own: after two func
+# rounds, run eco-08 missed shift hold by 5.9 ps.
 ECO_EXTRACT = $(STAGE_ENV) ECT_EXTRACT_DB=$(BUILD)/$(1) ECT_EXTRACT_SPEF=$(BUILD)/$(2)
-define eco_func_round
-	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2)_extract.log
-	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew_func$(2).txt \
-	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew_func$(2).log
-	$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=$(2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2).log
+ECO_RESULT = $(STAGE_ENV) flow/eco_round_result.sh $(BUILD) $(1) 2>&1 | tee $(BUILD)/6_eco_func$(1)_result.log
+
+# Take the choice of the round before as this round's input, or pass it on
+# when it met the margins
+define eco_take_pick
+	set -e; \
+	if [[ $$(cat $(BUILD)/6_eco_pick$(1).met) == met ]]; then \
+	  for suffix in .odb .spef _func.result _shift.result _slew.txt .round .met; do \
+	    cp $(BUILD)/6_eco_pick$(1)$$suffix $(BUILD)/6_eco_pick$(2)$$suffix; done; \
+	  echo "eco round $(2): not run, since $$(cat $(BUILD)/6_eco_pick$(1).round) met the margins"; \
+	  exit 0; \
+	fi; \
+	cp $(BUILD)/6_eco_pick$(1).spef $(BUILD)/6_eco_func$(2).spef; \
+	cp $(BUILD)/6_eco_pick$(1)_slew.txt $(BUILD)/6_eco_clock_slew_func$(2).txt; \
+	$(3); \
+	$(call ECO_RESULT,$(2))
 endef
-$(BUILD)/6_eco_func1.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
+
+$(BUILD)/6_eco_pick1.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
 	$(call ECO_EXTRACT,5_route.odb,6_eco_shift.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_shift_extract.log
 	$(STAGE_ENV) ECT_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift.log
-	$(call eco_func_round,6_eco_shift.odb,1)
+	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func1.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func1_extract.log
+	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func1.spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew_func1.txt \
+	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew_func1.log
+	$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func1.log
+	$(call ECO_RESULT,1)
 
-$(BUILD)/6_eco_func2.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func1.odb
-	$(call eco_func_round,6_eco_func1.odb,2)
+$(BUILD)/6_eco_pick2.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_pick1.odb
+	$(call eco_take_pick,1,2,$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func2.log)
 
-define eco_shift_round
-	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2)_extract.log
-	$(call ECO_EXTRACT,$(1),6_eco_func$(2).spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew_func$(2).txt \
-	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew_func$(2).log
-	$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=$(2) ECT_ECO_THEN_SHIFT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2).log
-	$(STAGE_ENV) ECT_ECO_MODE=shifthold ECT_ECO_ROUND=$(2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func$(2)_shift.log
-endef
-$(BUILD)/6_eco_func3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func2.odb
-	$(call eco_shift_round,6_eco_func2.odb,3)
+$(BUILD)/6_eco_pick3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_pick2.odb
+	$(call eco_take_pick,2,3,$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=3 ECT_ECO_THEN_SHIFT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func3.log && \
+	  $(STAGE_ENV) ECT_ECO_MODE=shifthold ECT_ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func3_shift.log)
 
 # The last step swaps cells on the setup paths that are left to a lower
 # threshold voltage of the same cell (flow/eco_vt.tcl), which changes no
@@ -204,7 +216,7 @@ $(BUILD)/6_eco_func3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_func2.odb
 # the insertion limit of 350 ps, against run clean-03's 350.1 ps. The step
 # has its own input list, so that a change to it reruns the threshold step
 # and this step, whose input the threshold step writes, and not the rounds.
-INSERTION_INPUTS := flow/eco_insertion.tcl flow/corners.tcl flow/eco_extract.tcl flow/picture.tcl flow/picture.py \
+INSERTION_INPUTS := flow/eco_insertion.tcl flow/eco_route.tcl flow/corners.tcl flow/eco_extract.tcl flow/picture.tcl flow/picture.py \
 	constraints/func.sdc constraints/shift.sdc
 INSERTION_TARGET := 340
 INSERTION_LIMIT := 350
@@ -215,9 +227,9 @@ INSERTION_ENV = $(STAGE_ENV) ECT_INSERTION_TARGET=$(INSERTION_TARGET) ECT_INSERT
 $(BUILD)/insertion.inputs: $(BUILD)/eco.inputs FORCE
 	+@$(call write_inputs,$(INSERTION_INPUTS),'threads=$(THREADS)' 'target=$(INSERTION_TARGET)' 'limit=$(INSERTION_LIMIT)' 'margin=$(INSERTION_MARGIN)',$(BUILD)/6_final.odb)
 
-VT_ENV = $(STAGE_ENV) ECT_VT_INPUT=6_eco_func3.odb ECT_VT_SPEF=6_eco_vt.spef
-$(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/insertion.inputs $(BUILD)/6_eco_func3.odb
-	$(call ECO_EXTRACT,6_eco_func3.odb,6_eco_vt.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_vt_extract.log
+VT_ENV = $(STAGE_ENV) ECT_VT_INPUT=6_eco_pick3.odb ECT_VT_SPEF=6_eco_vt.spef
+$(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/insertion.inputs $(BUILD)/6_eco_pick3.odb
+	cp $(BUILD)/6_eco_pick3.spef $(BUILD)/6_eco_vt.spef
 	$(VT_ENV) ECT_VT_MODE=find $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_find.log
 	$(VT_ENV) ECT_VT_MODE=func $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_func.log
 	$(VT_ENV) ECT_VT_MODE=shift $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_shift.log
@@ -235,6 +247,13 @@ $(BUILD)/6_final.gds: $(BUILD)/views.inputs | $(BUILD)/6_final.odb
 	$(STAGE_ENV) ECT_CORNER=slow $(OPENROAD) flow/corner_views.tcl 2>&1 | tee $(BUILD)/views_slow.log
 	$(STAGE_ENV) ECT_CORNER=fast $(OPENROAD) flow/corner_views.tcl 2>&1 | tee $(BUILD)/views_fast.log
 	python3 scripts/check_views.py --views $(BUILD)/views
+
+# Layout picture of the routed block, outside every stage's input list
+.PHONY: layout-picture
+layout-picture: $(BUILD)/6_final_picture.png
+
+$(BUILD)/6_final_picture.png: $(BUILD)/6_final.odb scripts/layout_picture.tcl scripts/layout_picture.py
+	ECT_DB=$< ECT_PICTURE=$@ $(OPENROAD) scripts/layout_picture.tcl 2>&1 | tee $(BUILD)/6_final_picture.log
 
 # Own checks of what sign-off does not measure. Every check runs, and the
 # target fails at the end if any of them failed.

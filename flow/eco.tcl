@@ -69,6 +69,9 @@ proc upsize {inst} {
     error "eco: no master $name"
   }
   $inst swapMaster $master
+  if {[[$inst getMaster] getName] ne $name} {
+    error "eco: [$inst getName] did not take $name"
+  }
   return 1
 }
 
@@ -82,6 +85,31 @@ proc net_driver {net} {
   return ""
 }
 
+# The STA pin of an instance pin. The database holds the name escaped
+# already; escaping it again found no pin, and insert_buffer then added
+# nothing (design review row E1).
+proc load_pin {iterm} {
+  set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if {[llength $pin] != 1} {
+    error "eco: no single STA pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# Fail unless every load left the old net for the new buffer's net
+proc check_moved_loads {iterms old_net label} {
+  foreach iterm $iterms {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq $old_net} {
+      error "eco: $label, insert_buffer left [[$iterm getInst] getName] on [$old_net getName]"
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "eco: $label, [[$iterm getInst] getName] is not behind a new buffer"
+    }
+  }
+}
+
 # Mend the slew violations that repair_design leaves. A buffer or inverter
 # driver is made larger. A net that the largest buffer drives has its far
 # half of loads moved to a new buffer, and a net of any other driver all its
@@ -93,6 +121,55 @@ proc net_driver {net} {
 # from the other seven. Loads more than 20 um from the driver therefore get
 # a clock buffer at their centre, or, if that is every load of a buffer, the
 # buffer moves to their centre. Other drivers are made larger.
+# The registers of the mc_ and d2d_ port paths, whose budgets count from the
+# tree's mean. A clock buffer that moves or is added ahead of them shifts
+# their clock (design review row E4).
+proc port_register_cells {} {
+  if {![info exists ::port_cells]} {
+    set ::port_cells {}
+    set inputs [get_ports {mc_* d2d_*} -filter "direction == input"]
+    set outputs [get_ports {mc_* d2d_*} -filter "direction == output"]
+    foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+                   [get_fanin -to $outputs -startpoints_only -flat]] {
+      dict set ::port_cells [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] 1
+    }
+    if {[dict size $::port_cells] == 0} {
+      error "eco: no port registers found"
+    }
+  }
+  return $::port_cells
+}
+
+# Count the port registers that net clocks through buffers and inverters
+proc port_registers_below {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists [port_register_cells] [$inst getName]]} {
+      incr count
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set output [net_driver_of $inst]
+      if {$output ne ""} {
+        incr count [port_registers_below [$output getNet]]
+      }
+    }
+  }
+  return $count
+}
+
+# The output iterm of an instance, or "" for none
+proc net_driver_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc mend_clock_slew {name slew} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -123,6 +200,13 @@ proc mend_clock_slew {name slew} {
     }
   }
   set master [[$inst getMaster] getName]
+
+  # Size up an entry gate copy rather than add a buffer behind it. Its far
+  # register is the latest sink of the block, which a buffer would make
+  # later still, while ICGx5 for ICGx4 took it 2.0 ps earlier (run slew-01).
+  if {[string match ICG* $master] || [port_registers_below $net] > 0} {
+    set far {}
+  }
   if {[llength $far] == 0} {
     if {[upsize $inst]} {
       progress "clock slew: $name ($slew ps at the typical corner) from $master to [[$inst getMaster] getName]"
@@ -134,24 +218,28 @@ proc mend_clock_slew {name slew} {
   set cx [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / [llength $far]}]
   set cy [expr {[tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far]}]
   if {[llength $far] == [llength $loads] && [string match BUF* $master]} {
+    set old_location [$inst getLocation]
     $inst setLocation [expr {int($cx)}] [expr {int($cy)}]
+    if {[$inst getLocation] ne [list [expr {int($cx)}] [expr {int($cy)}]]} {
+      error "eco: clock slew: $name did not move"
+    }
+    lappend ::moved_clock_buffers [list $inst $old_location]
     progress [format "clock slew: %s (%s ps at the typical corner) moved to its %d loads' centre at %.1f %.1f" \
       $name $slew [llength $loads] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
     return
   }
   incr ::clock_buffers
-  set pins [lmap entry $far {
-    set iterm [lindex $entry 0]
-    get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-  }]
+  set pins [lmap entry $far {load_pin [lindex $entry 0]}]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -load_pins $pins \
     -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] \
     -buffer_name eco_clock_$::clock_buffers -net_name eco_clock_net_$::clock_buffers
+  check_moved_loads [lmap entry $far {lindex $entry 0}] $net "clock slew: $name"
   [[lindex $far 0 0] getNet] setSigType CLOCK
   progress [format "clock slew: %s (%s ps at the typical corner), %d of %d loads behind a new clock buffer at %.1f %.1f" \
     $name $slew [llength $far] [llength $loads] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
 }
 set ::clock_buffers 0
+set ::moved_clock_buffers {}
 
 set ::slew_buffers 0
 proc mend_slew {round} {
@@ -214,14 +302,12 @@ proc mend_slew {round} {
     }
     set cx [expr {([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far] + $x0) / 2.0 / $dbu}]
     set cy [expr {([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far] + $y0) / 2.0 / $dbu}]
-    set pins [lmap entry $far {
-      set iterm [lindex $entry 0]
-      get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-    }]
+    set pins [lmap entry $far {load_pin [lindex $entry 0]}]
     # Without -buffer_name, insert_buffer crashed in makeNewInstName
     incr ::slew_buffers
     insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $pins -location [list $cx $cy] \
       -buffer_name eco_slew_$::slew_buffers -net_name eco_slew_net_$::slew_buffers
+    check_moved_loads [lmap entry $far {lindex $entry 0}] $net "slew: $name"
     progress "slew: $name, [llength $pins] of [llength $loads] loads behind a new buffer at $cx $cy"
     incr changed
   }
@@ -245,7 +331,7 @@ if {$mode eq "shift"} {
 } elseif {$round == 1} {
   set input 6_eco_shift.odb
 } else {
-  set input 6_eco_func[expr {$round - 1}].odb
+  set input 6_eco_pick[expr {$round - 1}].odb
 }
 progress "read $build/$input"
 read_db $build/$input
@@ -290,6 +376,19 @@ if {$mode ne "resume"} {
   # Start incremental global routing, which the repairs also use to estimate
   # the nets that they change
   global_route -start_incremental
+
+  # Mend the clock drivers whose register clock pins the typical corner's
+  # session (flow/eco_clock_slew.tcl) found near the slew limit. Do it ahead
+  # of the estimate, since a cell swapped after the estimate and the
+  # extraction stopped repair_design with EST-0104 (inconsistent parasitics
+  # state) in trial run eco-12.
+  if {$mode eq "func"} {
+    set slew_file [open $build/6_eco_clock_slew_$pass.txt]
+    foreach {name slew} [read $slew_file] {
+      mend_clock_slew $name $slew
+    }
+    close $slew_file
+  }
 
   # In func, estimate every net from placement, then read the extracted
   # wires over them, so that the repairs time the nets that they change
@@ -371,14 +470,6 @@ if {$mode ne "resume"} {
       error "eco: hold repair changed $touched protected nets"
     }
   } else {
-    # Mend the clock drivers whose register clock pins the typical corner's
-    # session (flow/eco_clock_slew.tcl) found near the slew limit
-    set slew_file [open $build/6_eco_clock_slew_$pass.txt]
-    foreach {name slew} [read $slew_file] {
-      mend_clock_slew $name $slew
-    }
-    close $slew_file
-
     # Repair slew and capacitance with scan_en and scan_mode free, then setup,
     # then hold without giving back setup. Case analysis hides constant nets
     # from repair_design, as in the clock stage.
@@ -426,6 +517,19 @@ if {$mode ne "resume"} {
     $inst setPlacementStatus [lindex [dict get $cells $inst] 3]
   }
   check_placement
+
+  # Report where the moved clock buffers landed. The legalizer put a buffer
+  # moved by 2 um straight back on its old site in trial run eco-12.
+  foreach entry $::moved_clock_buffers {
+    lassign $entry inst old_location
+    if {[$inst getLocation] eq $old_location} {
+      progress "clock slew: [$inst getName] is back on its old site after legalization, so it did not move"
+    } else {
+      lassign [$inst getLocation] x y
+      progress [format "clock slew: [$inst getName] legalized at %.1f %.1f" \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
 
   # Count the new, resized and moved cells
   set changed {}
@@ -515,6 +619,12 @@ if {$mode ne "resume"} {
   }
 }
 
+# Stop a trial of the edits here with ECT_ECO_STOP=route
+if {[info exists ::env(ECT_ECO_STOP)] && $::env(ECT_ECO_STOP) eq "route"} {
+  progress "stopped before the route"
+  exit
+}
+
 # Route only the nets that lost their wires. The session holds no extracted
 # parasitics, so the detailed router starts from the routed wires as written.
 # Place filler cells before routing; a resumed pass has them already.
@@ -598,10 +708,8 @@ proc clear_signal_wires {} {
 }
 
 # Route in detail. A resumed pass routes the nets that the last report
-# named; any other pass routes every signal net again. The router can stop
-# with DRT-1231 (a pin without an access point) on a net that kept its
-# wires; that net and the other signal nets of the pin's cell then lose
-# their wires too, and the route starts again.
+# named; any other pass routes every signal net again.
+source flow/eco_route.tcl
 set drc_report $build/6_eco_drc.rpt
 if {$mode eq "resume"} {
   file copy -force $drc_report $build/6_eco_drc_resumed.rpt
@@ -609,49 +717,8 @@ if {$mode eq "resume"} {
 } else {
   progress "[clear_signal_wires] signal and trunk nets lose their wires"
 }
-for {set attempt 1} {1} {incr attempt} {
-  progress "detailed route, attempt $attempt"
-  file delete $drc_report
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$attempt >= 4 || [llength $pins] == 0} {
-      error "eco: detailed route stopped on attempt $attempt: $message"
-    }
-    foreach {line name} $pins {
-      set iterm [$block findITerm $name]
-      if {$iterm eq "NULL"} {
-        set iterm [$block findITerm [string map {\\ {}} $name]]
-      }
-      if {$iterm eq "NULL"} {
-        error "eco: no pin $name after DRT-1231"
-      }
-      set inst [$iterm getInst]
-      set cleared 0
-      foreach other [$inst getITerms] {
-        set net [$other getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
-            ([$net getSigType] ne "CLOCK" || $other eq $iterm)} {
-          odb::dbWire_destroy [$net getWire]
-          incr cleared
-        }
-      }
-      progress "DRT-1231 at $name: $cleared nets of [$inst getName] lose their wires"
-    }
-    continue
-  }
-  if {![file exists $drc_report]} {
-    error "eco: the detailed router wrote no report $drc_report"
-  }
-  set report [open $drc_report]
-  set violations [regexp -all -line {^violation type:} [read $report]]
-  close $report
-  progress "$violations violations after detailed route, attempt $attempt"
-  if {$violations == 0} {
-    break
-  }
+set violations [eco_detailed_route $drc_report]
+if {$violations > 0} {
   write_db $build/6_eco_failed.odb
   error "eco: detailed route leaves $violations violations; ECT_ECO_MODE=resume routes the nets that its report names"
 }
@@ -675,11 +742,6 @@ write_sdc -no_timestamp $build/6_final.sdc
 set picture_stage 6_final
 source flow/picture.tcl
 
-# Report the extracted timing after the ECO
-progress "extract final parasitics"
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_routed $build/6_final.spef
-report_state after
+# The extracted timing of the round is read in sessions of their own
+# (flow/eco_round_result.sh)
 progress "done"

@@ -79,6 +79,7 @@ for {set count [expr {2 - [llength $chain]}]} {$count <= 12} {incr count} {
 puts [format "eco clock: %+d chain buffers, worst offset %.1f ps expected" $change $best]
 
 # Lengthen or shorten the chain at its end
+set length [llength $chain]
 set master [[lindex $chain end] getMaster]
 set next [expr {[llength $chain] + 1}]
 for {set count 0} {$count < $change} {incr count} {
@@ -112,5 +113,11 @@ for {set count 0} {$count > $change} {incr count -1} {
   }
   odb::dbNet_destroy $output
   set chain [lrange $chain 0 end-1]
+}
+set found [llength [lmap inst [$block getInsts] {
+  expr {[regexp {^clock_mgmt_delay_\d+(_cell)?$} [$inst getName]] ? 1 : [continue]}
+}]]
+if {$found != $length + $change} {
+  error "eco clock: $found mgmt delay buffers after a change of $change to $length"
 }
 puts "eco clock: [llength $chain] mgmt delay buffers"

@@ -315,16 +315,8 @@ if {$mode eq "edit"} {
     check_placement
     global_connect
     global_route -end_incremental -congestion_report_file $build/6_eco_insertion_congestion.rpt
-    set drc_report $build/6_eco_insertion_drc.rpt
-    file delete $drc_report
-    detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-    if {![file exists $drc_report]} {
-      error "eco insertion: the detailed router wrote no report $drc_report"
-    }
-    set report [open $drc_report]
-    set violations [regexp -all -line {^violation type:} [read $report]]
-    close $report
-    progress "$violations violations after detailed route"
+    source flow/eco_route.tcl
+    set violations [eco_detailed_route $build/6_eco_insertion_drc.rpt]
     if {$violations > 0} {
       error "eco insertion: detailed route leaves $violations violations"
     }

@@ -15,7 +15,10 @@
 #   - its hold slack at D, at the fast corner, covers a step and the
 #     margin;
 #   - its clock pin's late arrival plus a step stays below the latest
-#     register's, so that insertion delay and skew do not grow;
+#     register's, so that insertion delay and skew do not grow, and below
+#     the ceiling, so that a later route leaves room under the insertion
+#     limit (in run clean-04 a delayed u_table.head flop became the latest
+#     sink, at 339.2 ps against 350 ps);
 #   - it is not a register of an mc_ or d2d_ port path, whose budgets count
 #     from the tree's mean.
 # Flops on one clock net share a buffer, eight at most. A pass is repeated
@@ -30,6 +33,7 @@ set ::skew_step 18.0
 set ::skew_fast_step 12.0
 set ::skew_hold_margin 8.0
 set ::skew_passes 3
+set ::skew_ceiling 335.0
 set ::skew_buffers 0
 
 # A property of a pin in ps, or the given default where it has none
@@ -84,14 +88,19 @@ proc skew_captures {} {
       dict set seen $name 1
       lassign [dict get $clock_pins $name] clock_pin arrival
       set capture [skew_property $pin slack_max 1e9]
+      # Bound the step by the hold slack at SI as well, since the chains
+      # link the flops of one leaf net (design review row E3)
       set hold [skew_property $pin slack_min -1e9]
+      foreach scan_in [get_pins -quiet -of_objects $cell -filter "lib_pin_name == SI"] {
+        set hold [expr {min($hold, [skew_property $scan_in slack_min 1e9])}]
+      }
       set launch 1e9
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         set launch [expr {min($launch, [skew_property $output slack_max 1e9])}]
       }
       if {$launch - $capture < 2 * $::skew_step ||
           $hold < $::skew_fast_step + $::skew_hold_margin ||
-          $arrival + 1.05 * $::skew_step > $latest} {
+          $arrival + 1.05 * $::skew_step > min($latest, $::skew_ceiling)} {
         continue
       }
       set net [get_full_name [get_nets -of_objects $clock_pin]]
@@ -122,7 +131,11 @@ proc skew_captures {} {
         insert_buffer -buffer_cell $::skew_cell -load_pins [lmap member $chunk {lindex $member 0}] \
           -location [list $cx $cy] -buffer_name eco_skew_$::skew_buffers -net_name eco_skew_net_$::skew_buffers
         # insert_buffer appends a number to the net name that it is given
-        [[[lindex $chunk 0 1] findITerm CLK] getNet] setSigType CLOCK
+        set net [[[lindex $chunk 0 1] findITerm CLK] getNet]
+        if {![string match eco_skew_net_$::skew_buffers* [$net getName]]} {
+          error "eco: skew buffer $::skew_buffers left [[lindex $chunk 0 1] getName] on [$net getName]"
+        }
+        $net setSigType CLOCK
         incr added
       }
     }

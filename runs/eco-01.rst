@@ -13,6 +13,11 @@ and 31 violations still stayed. Their cause was not traced.
 .. image:: pictures/eco-01.png
    :width: 100%
 
+Note that this picture does not show the routed layout. It is the stage picture that ``flow/picture.tcl``
+drew of the database: the die, the placed cells as one fill, the macros and the supply straps, and no wire. The
+pictures of runs eco-01, eco-06 to eco-11, route-03, route-04 and clean-02 are one and the same 13,784-byte image.
+``make layout-picture`` (``scripts/layout_picture.tcl``) draws the routed layout with its regions and trunk.
+
 The shift pass trimmed the mgmt delay chain from the shift clock report
 and repaired hold in shift::
 

@@ -18,6 +18,11 @@ repairs are those of run eco-05, step for step::
 .. image:: pictures/eco-06.png
    :width: 100%
 
+Note that this picture does not show the routed layout. It is the stage picture that ``flow/picture.tcl``
+drew of the database: the die, the placed cells as one fill, the macros and the supply straps, and no wire. The
+pictures of runs eco-01, eco-06 to eco-11, route-03, route-04 and clean-02 are one and the same 13,784-byte image.
+``make layout-picture`` (``scripts/layout_picture.tcl``) draws the routed layout with its regions and trunk.
+
 Every signal net except the clock nets was routed again from its guides.
 The route converged in one attempt, in 59 minutes, about half of it beside
 run signoff-04: 25,795, 2,803, 1,626, 72, 16, 11, 11 and 0 violations, with

@@ -28,6 +28,11 @@ lines::
 .. image:: pictures/eco-08.png
    :width: 100%
 
+Note that this picture does not show the routed layout. It is the stage picture that ``flow/picture.tcl``
+drew of the database: the die, the placed cells as one fill, the macros and the supply straps, and no wire. The
+pictures of runs eco-01, eco-06 to eco-11, route-03, route-04 and clean-02 are one and the same 13,784-byte image.
+``make layout-picture`` (``scripts/layout_picture.tcl``) draws the routed layout with its regions and trunk.
+
 The skew pass put ``u_table.head[49]``, ``[54]`` and ``[55]`` behind
 ``eco_skew_1`` and ``u_table.head[50]`` and ``[51]`` behind ``eco_skew_2``,
 one BUFx4f_ASAP7_75t_SL each, on the two leaf nets of

@@ -46,6 +46,11 @@ eco-08's sign-off timing had read -5.9 ps on 17.
 .. image:: pictures/eco-09.png
    :width: 100%
 
+Note that this picture does not show the routed layout. It is the stage picture that ``flow/picture.tcl``
+drew of the database: the die, the placed cells as one fill, the macros and the supply straps, and no wire. The
+pictures of runs eco-01, eco-06 to eco-11, route-03, route-04 and clean-02 are one and the same 13,784-byte image.
+``make layout-picture`` (``scripts/layout_picture.tcl``) draws the routed layout with its regions and trunk.
+
 The skew step found no flop to delay: the five table-head flops of run
 eco-08 already have their buffer, and no other flop passed the hold and
 launch bounds. The func repairs' view read -39.5 ps on an input path whose

@@ -79,6 +79,11 @@ each from RVT to SLVT, and ``place8177`` (BUFx3) and ``place4788``
 .. image:: pictures/eco-10.png
    :width: 100%
 
+Note that this picture does not show the routed layout. It is the stage picture that ``flow/picture.tcl``
+drew of the database: the die, the placed cells as one fill, the macros and the supply straps, and no wire. The
+pictures of runs eco-01, eco-06 to eco-11, route-03, route-04 and clean-02 are one and the same 13,784-byte image.
+``make layout-picture`` (``scripts/layout_picture.tcl``) draws the routed layout with its regions and trunk.
+
 How the step came to be
 -----------------------
 

@@ -678,3 +678,13 @@ reached, so the figure does not exist.
      - 0
      - 12,267
      - ``clean-05.rst``
+   * - fresh-01
+     - c71bfd7
+     - one ``make signoff`` from an empty build folder: stopped in the last ECO step with DRT-1231, no verdict
+     - +10.2 (repair's view, threshold step)
+     - \-
+     - +6.4 (repair's view)
+     - \-
+     - 0 (detailed route)
+     - \-
+     - ``fresh-01.rst``

@@ -23,6 +23,11 @@ causes from runs eco-03 and route-03 went into them:
 .. image:: pictures/route-04.png
    :width: 100%
 
+Note that this picture does not show the routed layout. It is the stage picture that ``flow/picture.tcl``
+drew of the database: the die, the placed cells as one fill, the macros and the supply straps, and no wire. The
+pictures of runs eco-01, eco-06 to eco-11, route-03, route-04 and clean-02 are one and the same 13,784-byte image.
+``make layout-picture`` (``scripts/layout_picture.tcl``) draws the routed layout with its regions and trunk.
+
 The clock tree is the same as run cts-14's: the trunk rule only acts once
 the trunk is routed, and the stage's estimates and buffers came out equal
 (trim target 310.7 ps, 7,327 hold buffers, worst setup +0.6 ps and hold
