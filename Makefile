@@ -158,6 +158,8 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 # extracted and timed in func and shift in sessions of their own
 # (flow/eco_round_result.sh), and the next round starts from the better of
 # the round and its input, a round that ends worse being reported as such.
+# A round that keeps hold and the clock-pin slew limit ranks above any that
+# does not, since the threshold step after the rounds recovers only setup.
 # Once the choice meets the margins of flow/eco_pick.py, the rounds that
 # are left are not run. The second round adds the useful skew of
 # flow/eco_skew.tcl. The third round also repairs hold in shift between its
@@ -171,11 +173,12 @@ ECO_RESULT = $(STAGE_ENV) flow/eco_round_result.sh $(BUILD) $(1) 2>&1 | tee $(BU
 define eco_take_pick
 	set -e; \
 	if [[ $$(cat $(BUILD)/6_eco_pick$(1).met) == met ]]; then \
-	  for suffix in .odb .spef _func.result _shift.result _slew.txt .round .met; do \
+	  for suffix in .odb .spef _func.result _shift.result _slew.txt _slew.log .round .met; do \
 	    cp $(BUILD)/6_eco_pick$(1)$$suffix $(BUILD)/6_eco_pick$(2)$$suffix; done; \
 	  echo "eco round $(2): not run, since $$(cat $(BUILD)/6_eco_pick$(1).round) met the margins"; \
 	  exit 0; \
 	fi; \
+	rm -f $(BUILD)/6_eco_func$(2).odb $(BUILD)/6_eco_func$(2)_routed*; \
 	cp $(BUILD)/6_eco_pick$(1).spef $(BUILD)/6_eco_func$(2).spef; \
 	cp $(BUILD)/6_eco_pick$(1)_slew.txt $(BUILD)/6_eco_clock_slew_func$(2).txt; \
 	$(3); \
@@ -195,7 +198,7 @@ $(BUILD)/6_eco_pick2.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_pick1.odb
 	$(call eco_take_pick,1,2,$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func2.log)
 
 $(BUILD)/6_eco_pick3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_pick2.odb
-	$(call eco_take_pick,2,3,$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=3 ECT_ECO_THEN_SHIFT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func3.log && \
+	$(call eco_take_pick,2,3,$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=3 ECT_ECO_THEN_SHIFT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func3.log; \
 	  $(STAGE_ENV) ECT_ECO_MODE=shifthold ECT_ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func3_shift.log)
 
 # The last step swaps cells on the setup paths that are left to a lower
@@ -229,6 +232,8 @@ $(BUILD)/insertion.inputs: $(BUILD)/eco.inputs FORCE
 
 VT_ENV = $(STAGE_ENV) ECT_VT_INPUT=6_eco_pick3.odb ECT_VT_SPEF=6_eco_vt.spef
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/insertion.inputs $(BUILD)/6_eco_pick3.odb
+	@[[ $$(cat $(BUILD)/6_eco_pick3.met) == met ]] || \
+	  echo "eco: the rounds end with their margins open, on $$(cat $(BUILD)/6_eco_pick3.round); the threshold step goes on"
 	cp $(BUILD)/6_eco_pick3.spef $(BUILD)/6_eco_vt.spef
 	$(VT_ENV) ECT_VT_MODE=find $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_find.log
 	$(VT_ENV) ECT_VT_MODE=func $(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(BUILD)/6_eco_vt_func.log

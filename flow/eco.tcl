@@ -201,14 +201,23 @@ proc mend_clock_slew {name slew} {
   }
   set master [[$inst getMaster] getName]
 
-  # Size up an entry gate copy rather than add a buffer behind it. Its far
-  # register is the latest sink of the block, which a buffer would make
-  # later still, while ICGx5 for ICGx4 took it 2.0 ps earlier (run slew-01).
-  if {[string match ICG* $master] || [port_registers_below $net] > 0} {
-    set far {}
+  # Size an entry gate copy up by one step at most, and never put a buffer
+  # behind it, since its registers are among the latest sinks. ICGx5 is one
+  # site wider than ICGx4 and took the worst register 2.0 ps earlier (run
+  # slew-01), while ICGx5p33DC is more than twice as wide, and cells that
+  # run eco-03 sized up and legalized away from their loads got worse.
+  if {[string match ICG* $master]} {
+    if {$master eq "ICGx4_ASAP7_75t_SL" && [upsize $inst]} {
+      lappend ::moved_clock_buffers [list $inst [$inst getLocation]]
+      progress "clock slew: $name ($slew ps at the typical corner) from $master to [[$inst getMaster] getName]"
+    } else {
+      progress "clock slew: $name ($slew ps at the typical corner) is $master, left alone"
+    }
+    return
   }
   if {[llength $far] == 0} {
     if {[upsize $inst]} {
+      lappend ::moved_clock_buffers [list $inst [$inst getLocation]]
       progress "clock slew: $name ($slew ps at the typical corner) from $master to [[$inst getMaster] getName]"
     } else {
       progress "clock slew: $name ($slew ps at the typical corner) is $master, left alone"
@@ -226,6 +235,18 @@ proc mend_clock_slew {name slew} {
     lappend ::moved_clock_buffers [list $inst $old_location]
     progress [format "clock slew: %s (%s ps at the typical corner) moved to its %d loads' centre at %.1f %.1f" \
       $name $slew [llength $loads] [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    return
+  }
+
+  # Keep a new buffer away from port registers, whose budgets count from
+  # the tree's mean (design review row E4)
+  if {[port_registers_below $net] > 0} {
+    if {[upsize $inst]} {
+      lappend ::moved_clock_buffers [list $inst [$inst getLocation]]
+      progress "clock slew: $name ($slew ps at the typical corner) clocks port registers, from $master to [[$inst getMaster] getName]"
+    } else {
+      progress "clock slew: $name ($slew ps at the typical corner) clocks port registers and is $master, left alone"
+    }
     return
   }
   incr ::clock_buffers
@@ -518,17 +539,16 @@ if {$mode ne "resume"} {
   }
   check_placement
 
-  # Report where the moved clock buffers landed. The legalizer put a buffer
-  # moved by 2 um straight back on its old site in trial run eco-12.
+  # Report where the moved and resized clock cells landed. The legalizer
+  # put a buffer moved by 2 um straight back on its old site in trial run
+  # eco-12.
   foreach entry $::moved_clock_buffers {
     lassign $entry inst old_location
-    if {[$inst getLocation] eq $old_location} {
-      progress "clock slew: [$inst getName] is back on its old site after legalization, so it did not move"
-    } else {
-      lassign [$inst getLocation] x y
-      progress [format "clock slew: [$inst getName] legalized at %.1f %.1f" \
-        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
-    }
+    lassign $old_location x0 y0
+    lassign [$inst getLocation] x y
+    progress [format "clock slew: %s %s after legalization, %.1f um from its site before the mend" \
+      [$inst getName] [expr {$old_location eq [$inst getLocation] ? "on its old site" : "moved"}] \
+      [expr {(abs($x - $x0) + abs($y - $y0)) / double([$block getDbUnitsPerMicron])}]]
   }
 
   # Count the new, resized and moved cells

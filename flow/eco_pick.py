@@ -2,6 +2,7 @@
 
 import argparse
 import pathlib
+import re
 import shutil
 import sys
 
@@ -9,7 +10,10 @@ import sys
 SETUP_MARGIN = 0.0
 HOLD_MARGIN = 2.0
 
-SUFFIXES = [".odb", ".spef", "_func.result", "_shift.result", "_slew.txt", ".round"]
+# Clock-pin slew limit at the typical corner, in ps
+SLEW_LIMIT = 60.0
+
+SUFFIXES = [".odb", ".spef", "_func.result", "_shift.result", "_slew.txt", "_slew.log", ".round"]
 
 
 def read_result(path, mode):
@@ -29,6 +33,10 @@ def read_candidate(build, stem):
     func = read_result(files["_func.result"], "func")
     shift = read_result(files["_shift.result"], "shift")
     slew = [line for line in files["_slew.txt"].read_text().splitlines() if line.strip()]
+    worst = re.findall(r"^clock slew: typical corner, \d+ clock pins, worst ([\d.]+) ps",
+                       files["_slew.log"].read_text(), re.MULTILINE)
+    if len(worst) != 1:
+        sys.exit(f"eco pick: no single worst clock-pin slew in {files['_slew.log']}")
     round_path = files[".round"]
     return {
         "stem": stem,
@@ -37,14 +45,26 @@ def read_candidate(build, stem):
         "func": func,
         "shift": shift,
         "slew": len(slew),
+        "worst_slew": float(worst[0]),
         "score": min(func["setup"], func["hold"], shift["hold"]),
     }
+
+
+def rank(candidate):
+    """Rank a round that keeps hold in both modes and the slew limit above any other.
+
+    The threshold step after the rounds recovers setup, but neither hold nor slew.
+    """
+    clean = (min(candidate["func"]["hold"], candidate["shift"]["hold"]) >= 0.0
+             and candidate["worst_slew"] <= SLEW_LIMIT)
+    return (clean, candidate["score"])
 
 
 def describe(candidate):
     func, shift = candidate["func"], candidate["shift"]
     return (f"func setup {func['setup']:+.1f} ps (tns {func['tns']:.1f}), func hold {func['hold']:+.1f} ps, "
-            f"shift hold {shift['hold']:+.1f} ps, {candidate['slew']} clock drivers over the slew target")
+            f"shift hold {shift['hold']:+.1f} ps, clock-pin slew {candidate['worst_slew']:.1f} ps "
+            f"with {candidate['slew']} clock drivers over the target")
 
 
 def main():
@@ -61,9 +81,11 @@ def main():
     if args.round > 1:
         before = read_candidate(args.build, f"6_eco_pick{args.round - 1}")
         print(f"eco pick {args.round}: its input, {before['round']}: {describe(before)}")
-        if routed["score"] < before["score"]:
+        if rank(routed) < rank(before):
             print(f"eco pick {args.round}: round {args.round} ends worse than its input "
-                  f"({routed['score']:+.1f} ps against {before['score']:+.1f} ps), so {before['round']} is kept")
+                  f"({routed['score']:+.1f} ps against {before['score']:+.1f} ps, hold and slew "
+                  f"{'met' if rank(routed)[0] else 'missed'} against {'met' if rank(before)[0] else 'missed'}), "
+                  f"so {before['round']} is kept")
             chosen = before
 
     # Copy the choice for the next round

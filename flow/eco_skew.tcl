@@ -128,11 +128,12 @@ proc skew_captures {} {
         set cx [expr {([tcl::mathop::+ {*}$xs] / double([llength $xs])) / $dbu}]
         set cy [expr {([tcl::mathop::+ {*}$ys] / double([llength $ys])) / $dbu}]
         incr ::skew_buffers
+        set old_net [[[lindex $chunk 0 1] findITerm CLK] getNet]
         insert_buffer -buffer_cell $::skew_cell -load_pins [lmap member $chunk {lindex $member 0}] \
           -location [list $cx $cy] -buffer_name eco_skew_$::skew_buffers -net_name eco_skew_net_$::skew_buffers
         # insert_buffer appends a number to the net name that it is given
         set net [[[lindex $chunk 0 1] findITerm CLK] getNet]
-        if {![string match eco_skew_net_$::skew_buffers* [$net getName]]} {
+        if {$net eq $old_net} {
           error "eco: skew buffer $::skew_buffers left [[lindex $chunk 0 1] getName] on [$net getName]"
         }
         $net setSigType CLOCK
