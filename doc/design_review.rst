@@ -229,7 +229,7 @@ Rows E1 to E5 come from checking the clock edits of the ECO stage (``flow/eco_cl
      - The clock buffer for clock-pin slew was never inserted. ``mend_clock_slew`` in ``flow/eco.tcl`` escapes the brackets of an instance name that the database already holds escaped, so in every func round of runs eco-07 to eco-09, and in the stopped fourth round, ``get_pins`` found nothing (``[WARNING STA-0363] pin 'u_table.entry\\[13\\].stored\\[22\\]$_DFF_P_/CLK' not found``, then ``[WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified``). The stage still printed ``1 of 7 loads behind a new clock buffer at 177.0 12.0`` and carried on. Run eco-10's layout holds no ``eco_clock`` cell. The register stays 55.8 um from ``clock_entry_13_gate_8_1_cell`` and about 48 um below the copy's other six registers, and it is the worst clock pin of the block, 59.6 ps against 60 ps at the typical corner (59.638 ps in run signoff-07, 60.6 ps in run eco-07's slew session). A probe on run eco-10's layout reads 73.7 ps there at the slow corner, against 60.7 to 61.2 ps at the six neighbours, and a clock 10.3 ps later than theirs. ``mend_slew`` builds its pin names the same way, so a signal slew repair on a bracketed name would also do nothing, although it did not run in these rounds.
      - serious
      - Take the load pins without adding escapes (from the STA objects of the instances, for example), and stop the round when ``insert_buffer`` adds no cell. Run slew-01 measured a simpler mend on release 1.1's layout: sizing the copy from ICGx4 to ICGx5 takes that pin from 59.6 to 55.5 ps at the typical corner and its clock 2.0 ps earlier at the slow corner, where a buffer would make it later (not legalized, routed or timed). The lasting fix is in the clock stage: split an entry gate copy whose registers lie more than 20 um apart, so that this register gets a copy beside it and the ECO has nothing to mend.
-     - Sign-off's clock-pin slew item at the typical corner, which passes with 0.4 ps to spare (run signoff-07). Open for the script.
+     - Fixed in commits 9abfb3f and 456d23c for the script: the load pins are taken by the names that the database holds, the round fails when a load stays on its old net, and an entry gate copy is sized up by one step (ICGx4 to ICGx5) and gets no buffer. The lasting fix in the clock stage is not made. On run clean-05's layout about 570 of the 1,355 entry gate copies have registers more than 20 um apart, so the split would add several hundred copies and change the clock architecture, which needs a build through routing of its own to judge. Sign-off's clock-pin slew item at the typical corner covers it.
    * - E2
      - The documents describe clock edits that the signed-off layout does not hold and leave out some that it does. *Clock trunk*, section Cells and layers, says that a driver over 56 ps gets an ``eco_clock_N`` buffer, and *Release notes*, section Known weaknesses, lists such buffers in the layout. There are none (E1), and runs eco-08 and eco-09 quote the stage's buffer line as if it had worked. No document says that run eco-07 moved the leaf buffers ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` to their loads (22 and 15 registers, 61.1 and 56.1 ps before). The two skew buffers are named ``eco_skew_118777`` and ``eco_skew_218778`` in the layout, not ``eco_skew_1`` and ``eco_skew_2`` as in run eco-08, because ``insert_buffer`` appends a number to the cell name as well as to the net name. *Clock trunk*, section Measurement, defines skew as the spread over all sinks without saying that flops delayed on purpose are among them, and the 19.1 ps spread of ``clock_buffer_tap_8`` at the slow corner (run signoff-08) comes from them.
      - minor
@@ -239,12 +239,12 @@ Rows E1 to E5 come from checking the clock edits of the ECO stage (``flow/eco_cl
      - The skew step bounds the hold slack at D only. The clock stage restitches the chains so that the flops of one leaf net follow each other, so delaying part of a leaf puts the step straight onto SI links. In run eco-10's layout ``u_table.head[49]`` takes SI from ``u_table.result[52]``, an undelayed flop below the same tap, with 13.6 ps of hold at the fast corner in shift (probe), while its skew buffer delays it by about 10.5 ps at that corner. The func session times that SI hold at the same 13.6 ps, but the step does not read it. A second step, which the script allows in a later pass, would add about 21 ps at the fast corner. Run eco-08 routed its skew buffers with no shift hold repair after them.
      - minor
      - Bound the step by the lower hold slack of D and SI.
-     - The shift hold repair before each round's route (from run eco-09 on) and sign-off's hold check in shift at the fast corner (+6.1 ps worst, run signoff-07)
+     - Fixed in commit 9abfb3f: the step reads the hold slack at SI as well as at D. Sign-off's hold check in shift covers it.
    * - E4
      - A clock buffer that the slew mend moves to its loads' centre takes their clock with it, and nothing bounds the port offset, insertion, skew or the slew at its own input. Both buffers that run eco-07 moved clock port registers (``u_ingress.line`` and ``u_recoder.d2d_rd_data``). Their distance from ``clkbuf_0_clock_read_tap_6``, which drives their inputs, grew from 11.5 and 14.8 um to 42.2 and 38.1 um. The registers fell to 19.8 and 18.2 ps of slew at the typical corner, but ``clkbuf_3_3_0_clock_read_tap_6/A`` reads 56.2 ps there (probe on run eco-10's layout). That pin is not among the 12,713 register clock pins that the slew session and sign-off count, and the clock report reads tree slew at the slow and fast corners only. Nothing fails in this layout, since every sink of ``clock_read_tap_6`` lies between 296.5 and 306.0 ps at the slow corner against a mean of 304.9 ps (run signoff-08).
      - minor
      - Do not move a buffer that clocks port registers, as the skew step leaves them alone, or bound the move by the port offset. Have the slew session read the inputs of the moved buffers too.
-     - The clock report's port register check (28.6 ps against 35 ps, run signoff-08) and sign-off's port skew items. Open for the slew at tree pins.
+     - Partly fixed in commit 456d23c: a driver that clocks port registers, directly or through buffers, gets no new buffer ahead of them. A buffer whose loads all lie far away still moves, as in run eco-07, since that move mended the slew where sizing up in run eco-03 did not. The clock report's port register check and sign-off's port skew items cover it. Open for the slew at tree pins.
    * - E5
      - Checked and found to hold on run eco-10's layout. Every clock edit sits on default-rule leaf nets below a tap and behind its regional gate, and the trunk, the gates and the taps are unchanged. The two skew buffers (``BUFx4f_ASAP7_75t_SL``) clock ``u_table.head[49]``, ``[54]`` and ``[55]``, and ``[50]`` and ``[51]``, on the two leaf nets of ``clock_buffer_tap_8``, within 1.7 um of their flops. These flops arrive at 338.7 to 338.9 ps at the slow corner and 223.9 to 224.1 ps at the fast corner, against 319.8 to 322.2 ps and 211.9 to 214.0 ps for the rest of the two leaves, so each buffer adds about 17 and 10.5 ps, inside the 18 and 12 ps that the step allows. The latest register stays ``u_table.entry[40].stored[30]`` at 347.5 ps. The clock report walks through the skew buffers and counts the five flops in the buffer region, and they move neither end of the 71.5 ps skew. The gated share stays 99.0% (12,528 of 12,650). Func hold at their D pins is 19.1 ps or more at the fast corner. The moved leaf buffers were legalised within 3.6 um of the spots that the stage chose. The skew buffers take about 5 uW on the workload (run signoff-07's power by instance) against 24.2 mW of clock power, the moves add no cell, and run eco-10 swapped no clock cell.
      - none
@@ -302,3 +302,55 @@ Rows I1 to I8 come from checking the last step of the ECO stage (``flow/eco_inse
      - note
      - Reword the comment.
      - Fixed in the ``Makefile`` comment
+
+Rows K1 to K8 come from checking the ECO changes of commit 9abfb3f (the round choice and the clock edits in ``flow/eco.tcl``, ``flow/eco_skew.tcl``, ``flow/eco_pick.py``, ``flow/eco_round_result.sh`` and their recipes in the ``Makefile``) against the requirements and the plan, with the logs of runs clean-03 to clean-05, trial run eco-12 and a one-flop probe of the name handling. No routed round of the change existed at the time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Round 3 ran its func session and its shift hold session as ``a && b`` under ``set -e``, which does not stop on a failure of ``a``. A failed func session then went on to extract and judge whatever ``6_eco_func3.odb`` lay in the folder, in a kept folder the previous build's.
+     - serious
+     - Run the two sessions as separate commands, and clear the round's outputs when it starts.
+     - Fixed in commit 456d23c
+   * - K2
+     - The round choice ranked rounds by the worst of setup and hold alike. With run fresh-01's figures, round 1 (setup +0.8 ps, hold -0.2 ps) would beat a round 3 at setup -7.5 ps with hold met, and the threshold step, which recovers setup only, would then stop on the hold miss.
+     - serious
+     - Rank a round that keeps hold in both modes above any that does not, then by the worst slack, and say when the rounds end with their margins open.
+     - Fixed in commit 456d23c: hold in both modes and a worst clock-pin slew within 60 ps at the typical corner rank first, and make reports open margins before the threshold step.
+   * - K3
+     - Sizing up clock drivers repeats what run eco-03 recorded: two drivers sized up there read 71.6 and 72.3 ps after legalization and routing. The size ladder went on to ICGx5p33DC, more than twice as wide as ICGx4, and the round choice counted drivers over 56 ps but not the worst slew.
+     - serious
+     - Stop the gate ladder at ICGx5, report where resized clock cells land, and carry the worst typical clock-pin slew into the round result.
+     - Fixed in commit 456d23c. Whether ICGx5 holds its site and mends the slew once routed is shown by run fresh-03 only.
+   * - K4
+     - Sizing up a buffer ahead of port registers has no bound. ``u_wr_path.mc_wr_data[4]`` is 32.9 ps from the mean against 35 ps (run clean-04), so a faster write leaf buffer could break the budget.
+     - minor
+     - Skip the sizing ahead of port registers, or bound it by their offset from the mean.
+     - Open. The clock report's port register check covers it.
+   * - K5
+     - The clock buffer insertion, which now works, has no insertion bound, and the latest sink was already at 346.9 ps in run fresh-01.
+     - minor
+     - Bound the far loads' arrival plus one step, as the skew step does.
+     - Open. The insertion is never made behind an entry gate copy or ahead of port registers, and the last ECO step fails the build on a latest sink over 350 ps.
+   * - K6
+     - The margins at which the rounds stop are read at the slow and fast corners only, while sign-off also times hold at the typical corner, where run signoff-02 missed by 1.9 ps. Stopping after round 1 skips round 3's shift hold repair with its 8 ps margin.
+     - minor
+     - Add the typical corner to the round result, or ask for more hold before skipping round 3.
+     - Open. Sign-off's hold items cover it.
+   * - K7
+     - The skew step checked its new net by name, and ``eco_skew_net_11*`` also matches buffer 1's net ``eco_skew_net_118777``.
+     - note
+     - Compare the flop's net before and after the insertion.
+     - Fixed in commit 456d23c
+   * - K8
+     - *Clock trunk* still described the moved buffers and an insertion that never took effect, rows E1, E3 and E4 were not brought up to date, and a comment called the register behind ``clock_entry_13_gate_8_1_cell`` the latest sink of the block.
+     - minor
+     - Bring the documents and the comment to the change.
+     - Fixed with this row

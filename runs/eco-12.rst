@@ -55,5 +55,19 @@ A copy of the script with a 5 um distance in place of 20 um showed the move
 branch on ``clkbuf_0_clock_read_tap_6``. A session that moved that buffer by
 2 um and legalized it with every other cell locked put it back on its old
 site, so the stage now reports where each moved buffer lands after
-legalization. The branch that puts a clock buffer behind some loads of a
-driver did not run in this trial.
+legalization.
+
+After the review rows K1 to K8, the fixed script of commit 456d23c ran the
+same session once more on one thread (11:58 to 12:10 UTC). The entry gate
+copy stopped at ICGx5, and the new report gave where each resized cell
+landed::
+
+  eco func2: clock slew: clock_entry_13_gate_8_1_cell (59.1 ps at the typical corner) is ICGx5_ASAP7_75t_SL, left alone (253 s)
+  eco func2: clock slew: clkbuf_3_3_0_clock_read_tap_6 moved after legalization, 0.2 um from its site before the mend (512 s)
+  eco func2: clock slew: clock_entry_13_gate_8_1_cell on its old site after legalization, 0.0 um from its site before the mend (512 s)
+
+A second probe copy, with a 5 um distance and the move branch turned off,
+put ``clkbuf_4_9_0_clock_buffer_entry_tap_6``'s four far loads of six behind
+a new clock buffer, and the check that every load left the old net passed::
+
+  eco func2: clock slew: clkbuf_4_9_0_clock_buffer_entry_tap_6 (57.0 ps at the typical corner), 4 of 6 loads behind a new clock buffer at 153.0 49.0 (283 s)
