@@ -41,3 +41,14 @@ with ``eco insertion: latest sink u_table.head[54]$_DFFE_PP_/CLK at 339.2
 ps, over the limit of 330 ps`` and exit status 1. The branches for a copy
 that drives a clock cell, for a trim on a shared net and for a bracketed
 original gate did not arise in this layout and have not run.
+
+Picture
+-------
+
+``make layout-picture`` drew this build's routed database afterwards, with
+the macros, the registers coloured by clock region and the clock trunk
+wires. Since the layout equals run clean-04's byte for byte, it is also the
+layout of release 1.2.
+
+.. image:: pictures/clean-05-layout.png
+   :width: 100%

@@ -2,7 +2,7 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout of release 1.2, run clean-04](runs/pictures/clean-04.png)
+![Routed layout of release 1.2: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture from run clean-05's database, which holds run clean-04's layout byte for byte](runs/pictures/clean-05-layout.png)
 
 Release 1.2 passed sign-off in a build assembled over three make calls on a kept route, and no single make call has yet rebuilt the block to a verdict. One `make signoff` from an empty build folder at commit c71bfd7 (run fresh-01) stopped in the last ECO step with DRT-1231, before any view, verdict or own check ([runs/fresh-01.rst](runs/fresh-01.rst)). Release 1.2 is run clean-04's layout, built from committed files in a clean checkout: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views, the sign-off run and the own checks in run clean-04 at commit d63c414. Make reran in each run only the stages whose inputs had changed. `make signoff SIGNOFF_ARGS=--record` in run clean-04 ended with `SIGNOFF PASS ect: 27 passed` and every own check passing ([runs/clean-04.rst](runs/clean-04.rst)), and `signoff run signoff/ect.toml --release` on the same build with `SIGNOFF PASS ect: 28 passed` (run release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)). The layout has the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage. Its shift pass and three func rounds work on parasitics extracted from the round before, and each round routes every signal net and the clock trunk again, with useful skew at a few capture flops from the second round on and hold repaired in shift once more before the last route, off the nets of func setup paths under 50 ps (run eco-11). A threshold step then swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire, and the last step takes the last trim off an entry gate copy whose registers clock after 340 ps at the slow corner (run clean-04). Run clean-05 rebuilt the last step with the fixes of commit a892970 into the same layout, byte for byte, and the same sign-off figures ([runs/clean-05.rst](runs/clean-05.rst)).
 
@@ -61,10 +61,11 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then three func rounds, each on parasitics extracted in a session of its own from the round before, that repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; the last round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then up to three func rounds that mend clock-pin slew and repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`); the third round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, the whole sign-off run, then the project's own checks. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
+| `make layout-picture` | a picture of the routed layout with the macros, the registers coloured by clock region and the clock trunk, `build/ect/6_final_picture.png` |
 
 Each stage reruns only when the content of its scripts, constraints or settings changes, or that of a stage before it, so a fresh checkout over a kept `build/` reruns nothing. The flow runs on 14 threads (`THREADS`), and the count is part of every stage's inputs, since a run repeats exactly only at a fixed count. `flow/background.sh TARGET` starts a target in the background with its process id in `build/ect/TARGET.pid`, and `flow/stop.sh TARGET` ends it by that id.
 
