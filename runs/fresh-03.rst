@@ -6,8 +6,9 @@ commit 456d23c beside the lock, with an empty build folder
 (``/var/cache/ect-fresh03-build``), on 14 threads, started at 11:58 UTC. It
 ran synthesis, the floorplan, placement, scan, the clock tree, routing, the
 ECO's shift pass and its first func round with the new round result. It
-was then stopped by its process id at ROUND_STOP UTC, because the rest of
-the build could not end before the landing window closed (section Time). So
+was then stopped by its process id at 16:04 UTC, in the second round,
+because the rest of the build could not end before the landing window
+closed (section Time). So
 this run gave no sign-off verdict and no own check, and release 1.3 is not
 made.
 
@@ -58,13 +59,13 @@ Time
      - 14
      - after repair, in the repair's view: setup -42.4 ps on 11 endpoints, hold +8.0 ps
    * - ECO func round 1 (detailed route)
-     - ROUND_ROUTED
-     - ROUND_MINUTES
-     - ROUND_VIOLATIONS
+     - 15:55
+     - 50
+     - 0 violations on the first attempt, no DRT-1231
    * - ECO round 1 result and choice
-     - ROUND_JUDGED
-     - JUDGE_MINUTES
-     - ROUND_RESULT
+     - 16:04
+     - 9
+     - func setup -38.6 ps (TNS -242.9 ps), func hold +1.9 ps, shift hold +0.9 ps, clock-pin slew 69.2 ps; margins open, so round 2 started
 
 The detailed route of the routing stage took 71 minutes on this machine,
 against 38 in run clean-01 and 23 in run fresh-01. Run fresh-01 reached
@@ -90,4 +91,49 @@ landed after legalization::
 Note that the resized entry gate copy did not keep its site. The
 legalizer moved it by 4.5 um, which is the case of design review row K3.
 
-ROUND_SECTION
+The round's result
+------------------
+
+The new round result timed the routed round in func and shift and read its
+clock-pin slew, each in a session of its own, in 9 minutes::
+
+  eco judge: func setup -38.6 ps, tns -242.9 ps, hold 1.9 ps, from build/ect/6_eco_func1.odb
+  eco judge: shift setup 5794.5 ps, tns 0.0 ps, hold 0.9 ps, from build/ect/6_eco_func1.odb
+  clock slew: typical corner, 12713 clock pins, worst 69.2 ps, 1 over 56.0 ps behind 1 drivers
+  eco pick 1: round 1 goes on; margins (setup +0.0 ps, hold +2.0 ps, no clock driver over the slew target) open
+
+The driver over the target is ``clock_entry_13_gate_8_1_cell`` at 69.2 ps,
+which read 60.6 ps before the round sized it from ICGx4 to ICGx5. So sizing
+the copy up made its slew worse by 8.6 ps once it was legalized 4.5 um away
+and routed, as the two drivers sized up in run eco-03 did, and unlike the
+unrouted estimate of run slew-01. A layout that kept it would fail sign-off's
+clock-pin slew item at 60 ps. The round choice ranks such a round below any
+round within the limit, and round 2 started from it only because no other
+routed round existed. This is a fault of commit 456d23c's slew mend, and
+design review row K3 stays open with this figure.
+
+Shift hold at +0.9 ps was judged after the first round for the first time.
+Run eco-12 showed +0.4 ps after run clean-03's second round. Only the third
+round repairs shift hold, so a build whose first or second round met every
+other margin would still run it.
+
+Time
+----
+
+On this machine one make call from an empty folder reached the first ECO
+round's result after 4 hours and 6 minutes. With the second and third
+rounds at about an hour each, the threshold and last steps, the views
+(15 minutes), the sign-off run (about 40 minutes) and the own checks (about
+17 minutes), the verdict would come 7 to 8.5 hours after the start, and the
+release run needs 40 minutes more. That does not fit one session's
+landing window of 6 hours. The detailed routes take most of it: 71 minutes
+in the routing stage and about 50 in each func round, against 23 minutes
+for the first and about 30 for a whole func round on the machine of run
+fresh-01, where the build up to the last step took 2.5 hours.
+
+What was not done
+-----------------
+
+No verdict, views or own checks came from this run. The threshold step, the
+last step with its DRT-1231 recovery, and rounds 2 and 3 with the round
+choice between two routed rounds did not run in a clean build.

@@ -688,3 +688,33 @@ reached, so the figure does not exist.
      - 0 (detailed route)
      - \-
      - ``fresh-01.rst``
+   * - eco-12
+     - 9abfb3f, 456d23c
+     - trial of the new round result and clock edits on run clean-05's kept build, stopped before the route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco-12.rst``
+   * - fresh-02
+     - 9abfb3f
+     - one ``make signoff`` from an empty build folder, stopped in placement to take the review's fixes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``fresh-02.rst``
+   * - fresh-03
+     - 456d23c
+     - one ``make signoff`` from an empty build folder, stopped in the second ECO round at the landing window: first round routed with 0 violations, clock-pin slew 69.2 ps after the slew mend sized an entry gate copy up
+     - -38.6
+     - -242.9
+     - +0.9 (shift)
+     - 0
+     - 0 (detailed route)
+     - \-
+     - ``fresh-03.rst``
