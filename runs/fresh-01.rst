@@ -74,7 +74,7 @@ every earlier build holds no ``eco_clock`` cell (design review row E1).
 Fixes
 -----
 
-The fixes are in the flow of run fresh-02, which records what they gave.
+The fixes are in the flow of commits 9abfb3f and 456d23c. Run fresh-03 records what the second gave.
 
 - ``flow/eco_route.tcl`` holds the DRT-1231 recovery as one procedure,
   which the func rounds and the last step both call.

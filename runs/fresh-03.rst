@@ -7,8 +7,8 @@ commit 456d23c beside the lock, with an empty build folder
 ran synthesis, the floorplan, placement, scan, the clock tree, routing, the
 ECO's shift pass and its first func round with the new round result. It
 was then stopped by its process id at 16:04 UTC, in the second round,
-because the rest of the build could not end before the landing window
-closed (section Time). So
+because the rest of the build could not end within the 6 hours that a
+build may take here before its results must be committed (section Time). So
 this run gave no sign-off verdict and no own check, and release 1.3 is not
 made.
 
@@ -125,8 +125,7 @@ round's result after 4 hours and 6 minutes. With the second and third
 rounds at about an hour each, the threshold and last steps, the views
 (15 minutes), the sign-off run (about 40 minutes) and the own checks (about
 17 minutes), the verdict would come 7 to 8.5 hours after the start, and the
-release run needs 40 minutes more. That does not fit one session's
-landing window of 6 hours. The detailed routes take most of it: 71 minutes
+release run needs 40 minutes more. That does not fit in 6 hours. The detailed routes take most of it: 71 minutes
 in the routing stage and about 50 in each func round, against 23 minutes
 for the first and about 30 for a whole func round on the machine of run
 fresh-01, where the build up to the last step took 2.5 hours.
