@@ -303,7 +303,7 @@ Rows I1 to I8 come from checking the last step of the ECO stage (``flow/eco_inse
      - Reword the comment.
      - Fixed in the ``Makefile`` comment
 
-Rows K1 to K8 come from checking the ECO changes of commit 9abfb3f (the round choice and the clock edits in ``flow/eco.tcl``, ``flow/eco_skew.tcl``, ``flow/eco_pick.py``, ``flow/eco_round_result.sh`` and their recipes in the ``Makefile``) against the requirements and the plan, with the logs of runs clean-03 to clean-05, trial run eco-12 and a one-flop probe of the name handling. No routed round of the change existed at the time.
+Rows K1 to K9 come from checking the ECO changes of commit 9abfb3f (the round choice and the clock edits in ``flow/eco.tcl``, ``flow/eco_skew.tcl``, ``flow/eco_pick.py``, ``flow/eco_round_result.sh`` and their recipes in the ``Makefile``) against the requirements and the plan, with the logs of runs clean-03 to clean-05, trial run eco-12 and a one-flop probe of the name handling. No routed round of the change existed at the time.
 
 .. list-table::
    :header-rows: 1
@@ -354,3 +354,8 @@ Rows K1 to K8 come from checking the ECO changes of commit 9abfb3f (the round ch
      - minor
      - Bring the documents and the comment to the change.
      - Fixed with this row
+   * - K9
+     - The signal slew mend (``mend_slew``) runs after repair_design, when the placement estimate and the extraction are loaded, and it sizes buffers and inverters up. Trial run eco-12 showed that a cell swapped in that state stops the next repair with EST-0104 (inconsistent parasitics state). The mend did not run in runs clean-03 and fresh-03, because repair_design left no slew violation.
+     - minor
+     - Mend the signal slew by new buffers only, or in a session of its own.
+     - Open. The round fails loudly with EST-0104 rather than passing.
