@@ -188,3 +188,17 @@ with an empty HOME, passed in 12 minutes::
   PASS  sdc          22 of 22 items passed, 208 s
   check_floorplan: pass
   ci: passed in 12 minutes
+
+Run ci-16 on a fresh clone of commit 7c753cd (the new ECO round choice and clock
+edits, and the layout picture), with an empty HOME, passed in 7 minutes::
+
+  PASS  design       14 of 14 items passed, 16 s
+  PASS  bench        13 of 13 items passed, 67 s
+  PASS  coverage     3 of 3 items passed, 73 s
+  PASS  mutants      2 of 2 items passed, 143 s
+  PASS  placement    2 of 2 items passed, 10 s
+  PASS  exceptions   3 of 3 items passed, 112 s
+  PASS  constrained  19 of 19 items passed, 113 s
+  PASS  sdc          22 of 22 items passed, 115 s
+  check_floorplan: pass
+  ci: passed in 7 minutes
