@@ -201,18 +201,12 @@ proc mend_clock_slew {name slew} {
   }
   set master [[$inst getMaster] getName]
 
-  # Size an entry gate copy up by one step at most, and never put a buffer
-  # behind it, since its registers are among the latest sinks. ICGx5 is one
-  # site wider than ICGx4 and took the worst register 2.0 ps earlier (run
-  # slew-01), while ICGx5p33DC is more than twice as wide, and cells that
-  # run eco-03 sized up and legalized away from their loads got worse.
+  # Leave an entry gate copy alone. A buffer behind it makes its registers,
+  # among the latest sinks, later still, and ICGx5 in its place took
+  # clock_entry_13_gate_8_1_cell from 60.6 to 69.2 ps once legalized 4.5 um
+  # away and routed (run fresh-03).
   if {[string match ICG* $master]} {
-    if {$master eq "ICGx4_ASAP7_75t_SL" && [upsize $inst]} {
-      lappend ::moved_clock_buffers [list $inst [$inst getLocation]]
-      progress "clock slew: $name ($slew ps at the typical corner) from $master to [[$inst getMaster] getName]"
-    } else {
-      progress "clock slew: $name ($slew ps at the typical corner) is $master, left alone"
-    }
+    progress "clock slew: $name ($slew ps at the typical corner) is an entry gate copy, left alone"
     return
   }
   if {[llength $far] == 0} {
