@@ -109,8 +109,9 @@ and routed, as the two drivers sized up in run eco-03 did, and unlike the
 unrouted estimate of run slew-01. A layout that kept it would fail sign-off's
 clock-pin slew item at 60 ps. The round choice ranks such a round below any
 round within the limit, and round 2 started from it only because no other
-routed round existed. This is a fault of commit 456d23c's slew mend, and
-design review row K3 stays open with this figure.
+routed round existed. This is a fault of commit 456d23c's slew mend. Commit 651a763 makes the
+mend leave entry gate copies alone and stops the rounds on a worst clock
+pin of 59 ps (design review row K3). No build has run with it.
 
 Shift hold at +0.9 ps was judged after the first round for the first time.
 Run eco-12 showed +0.4 ps after run clean-03's second round. Only the third
