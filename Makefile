@@ -162,10 +162,16 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 # does not, since the threshold step after the rounds recovers only setup.
 # Once the choice meets the margins of flow/eco_pick.py, the rounds that
 # are left are not run. The second round adds the useful skew of
-# flow/eco_skew.tcl. The third round also repairs hold in shift between its
+# flow/eco_skew.tcl. Every round also repairs hold in shift between its
 # func repairs and its route, in a session of its own: after two func
-# rounds, run eco-08 missed shift hold by 5.9 ps.
+# rounds, run eco-08 missed shift hold by 5.9 ps, and when only the third
+# round did so, run fresh-03's first round left shift hold at +0.9 ps and
+# the trial eco-12's second round +0.4 ps, under the rounds' stop margin of
+# +2 ps, so that a round that met setup ran again for shift hold alone.
 ECO_EXTRACT = $(STAGE_ENV) ECT_EXTRACT_DB=$(BUILD)/$(1) ECT_EXTRACT_SPEF=$(BUILD)/$(2)
+ECO_ROUND = set -e; $(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=$(1) ECT_ECO_THEN_SHIFT=1 $(OPENROAD) flow/eco.tcl 2>&1 | \
+	  tee $(BUILD)/6_eco_func$(1).log; \
+	  $(STAGE_ENV) ECT_ECO_MODE=shifthold ECT_ECO_ROUND=$(1) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func$(1)_shift.log
 ECO_RESULT = $(STAGE_ENV) flow/eco_round_result.sh $(BUILD) $(1) 2>&1 | tee $(BUILD)/6_eco_func$(1)_result.log
 
 # Take the choice of the round before as this round's input, or pass it on
@@ -191,15 +197,14 @@ $(BUILD)/6_eco_pick1.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
 	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func1.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func1_extract.log
 	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func1.spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew_func1.txt \
 	  ECT_CLOCK_SLEW_TARGET=56 $(OPENROAD) flow/eco_clock_slew.tcl 2>&1 | tee $(BUILD)/6_eco_clock_slew_func1.log
-	$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func1.log
+	$(call ECO_ROUND,1)
 	$(call ECO_RESULT,1)
 
 $(BUILD)/6_eco_pick2.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_pick1.odb
-	$(call eco_take_pick,1,2,$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=2 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func2.log)
+	$(call eco_take_pick,1,2,$(call ECO_ROUND,2))
 
 $(BUILD)/6_eco_pick3.odb: $(BUILD)/eco.inputs $(BUILD)/6_eco_pick2.odb
-	$(call eco_take_pick,2,3,$(STAGE_ENV) ECT_ECO_MODE=func ECT_ECO_ROUND=3 ECT_ECO_THEN_SHIFT=1 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func3.log; \
-	  $(STAGE_ENV) ECT_ECO_MODE=shifthold ECT_ECO_ROUND=3 $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_func3_shift.log)
+	$(call eco_take_pick,2,3,$(call ECO_ROUND,3))
 
 # The last step swaps cells on the setup paths that are left to a lower
 # threshold voltage of the same cell (flow/eco_vt.tcl), which changes no
@@ -247,10 +252,16 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.inputs $(BUILD)/insertion.inputs $(BUILD)/6_e
 $(BUILD)/views.inputs: $(BUILD)/insertion.inputs FORCE
 	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(BUILD)/6_final.gds)
 
+# Each corner's timing views come from a session of their own, and the two
+# sessions run side by side: one after the other they took 16 minutes in
+# run clean-05. Each takes half the threads.
+HALF_THREADS = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 $(BUILD)/6_final.gds: $(BUILD)/views.inputs | $(BUILD)/6_final.odb
 	$(STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/6_final.log
-	$(STAGE_ENV) ECT_CORNER=slow $(OPENROAD) flow/corner_views.tcl 2>&1 | tee $(BUILD)/views_slow.log
-	$(STAGE_ENV) ECT_CORNER=fast $(OPENROAD) flow/corner_views.tcl 2>&1 | tee $(BUILD)/views_fast.log
+	$(STAGE_ENV) ECT_THREADS=$(HALF_THREADS) ECT_CORNER=slow $(OPENROAD) flow/corner_views.tcl > $(BUILD)/views_slow.log 2>&1 & slow=$$!; \
+	$(STAGE_ENV) ECT_THREADS=$(HALF_THREADS) ECT_CORNER=fast $(OPENROAD) flow/corner_views.tcl > $(BUILD)/views_fast.log 2>&1 & fast=$$!; \
+	wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; cat $(BUILD)/views_slow.log $(BUILD)/views_fast.log; \
+	(( slow_status == 0 && fast_status == 0 ))
 	python3 scripts/check_views.py --views $(BUILD)/views
 
 # Layout picture of the routed block, outside every stage's input list
@@ -278,8 +289,15 @@ run_own_checks = failed=0; for check in $(OWN_CHECKS); do \
 own-checks: $(BUILD)/6_final.gds
 	@$(run_own_checks)
 
-# Sign-off: every stage, the whole run, then the project's own checks. A release
-# run passes SIGNOFF_ARGS=--record. The own checks run in a subshell rather than
+# Sign-off: every stage, then the whole run and the project's own checks side
+# by side, since one after the other the checks added 16 minutes to run
+# clean-05. The checks write their lines to own_checks.log, which is printed
+# once the sign-off run ends, and make fails if either fails. A release run
+# passes SIGNOFF_ARGS=--record. The own checks run in a subshell rather than
 # a second make, so that make -n does not start the sign-off run on that line.
 signoff: $(BUILD)/6_final.gds
-	signoff run signoff/ect.toml $(SIGNOFF_ARGS) || status=1; ($(run_own_checks)) && exit $${status:-0}
+	($(run_own_checks)) > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/ect.toml $(SIGNOFF_ARGS) || status=1; \
+	wait $$checks || checks_status=1; cat $(BUILD)/own_checks.log; \
+	if [[ -n "$${checks_status:-}" ]]; then echo "own-checks: FAIL"; fi; \
+	exit $$(( $${status:-0} || $${checks_status:-0} ))
