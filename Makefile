@@ -161,7 +161,11 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 # A round that keeps hold and the clock-pin slew limit ranks above any that
 # does not, since the threshold step after the rounds recovers only setup.
 # Once the choice meets the margins of flow/eco_pick.py, the rounds that
-# are left are not run. The second round adds the useful skew of
+# are left are not run. A choice that misses only setup gets a trial of the
+# threshold step on its extraction, and meets the margins if the swaps
+# would close setup, since that step runs after the rounds anyway and
+# changes no wire. Runs clean-02 and fresh-01 ended their second rounds at
+# -5.3 and -16.3 ps, and their threshold steps recovered about 17 ps. The second round adds the useful skew of
 # flow/eco_skew.tcl. Every round also repairs hold in shift between its
 # func repairs and its route, in a session of its own: after two func
 # rounds, run eco-08 missed shift hold by 5.9 ps, and when only the third

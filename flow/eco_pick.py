@@ -71,11 +71,30 @@ def describe(candidate):
             f"with {candidate['slew']} clock drivers over the target")
 
 
+def threshold_trial(build, round_number, log):
+    """Decide on the threshold step's trial swaps of a choice that missed setup only."""
+    chosen = read_candidate(build, f"6_eco_pick{round_number}")
+    lines = re.findall(r"^eco vt find: after, in the repair's view: setup (-?[\d.]+) ps on \d+ endpoints, "
+                       r"tns -?[\d.]+ ps, hold (-?[\d.]+) ps", log.read_text(), re.MULTILINE)
+    if len(lines) != 1:
+        sys.exit(f"eco pick: no single result of the threshold trial in {log}")
+    setup, hold = (float(value) for value in lines[0])
+    met = setup >= SETUP_MARGIN and hold >= HOLD_MARGIN
+    (build / f"6_eco_pick{round_number}.met").write_text("met\n" if met else "open\n")
+    print(f"eco pick {round_number}: with the threshold swaps, {chosen['round']} reads func setup {setup:+.1f} ps "
+          f"and func hold {hold:+.1f} ps in the repair's view; margins {'met' if met else 'open'}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", type=pathlib.Path, required=True)
     parser.add_argument("--round", type=int, required=True)
+    parser.add_argument("--threshold-log", type=pathlib.Path,
+                        help="decide on the threshold step's trial on the round's choice")
     args = parser.parse_args()
+    if args.threshold_log:
+        threshold_trial(args.build, args.round, args.threshold_log)
+        return
 
     # Judge the round against the choice that it started from
     routed = read_candidate(args.build, f"6_eco_func{args.round}_routed")
@@ -99,12 +118,19 @@ def main():
         pathlib.Path(f"{target}.part").rename(target)
     (args.build / f"6_eco_pick{args.round}.round").write_text(chosen["round"] + "\n")
 
-    # Decide whether the rounds end here
-    met = (chosen["func"]["setup"] >= SETUP_MARGIN and chosen["func"]["hold"] >= HOLD_MARGIN
-           and chosen["shift"]["hold"] >= HOLD_MARGIN and chosen["worst_slew"] <= SLEW_MARGIN)
-    (args.build / f"6_eco_pick{args.round}.met").write_text("met\n" if met else "open\n")
+    # Decide whether the rounds end here. A choice that misses setup alone is
+    # marked for a trial of the threshold step, which swaps cells without
+    # changing a wire and took routed rounds from -22.3 to -4.8 ps (run
+    # clean-02) and from -7.5 to +10.2 ps (run fresh-01).
+    others = (chosen["func"]["hold"] >= HOLD_MARGIN and chosen["shift"]["hold"] >= HOLD_MARGIN
+              and chosen["worst_slew"] <= SLEW_MARGIN)
+    state = "open"
+    if others:
+        state = "met" if chosen["func"]["setup"] >= SETUP_MARGIN else "setup"
+    (args.build / f"6_eco_pick{args.round}.met").write_text(state + "\n")
     print(f"eco pick {args.round}: {chosen['round']} goes on; margins (setup {SETUP_MARGIN:+.1f} ps, "
-          f"hold {HOLD_MARGIN:+.1f} ps, clock-pin slew {SLEW_MARGIN:.1f} ps) {'met' if met else 'open'}")
+          f"hold {HOLD_MARGIN:+.1f} ps, clock-pin slew {SLEW_MARGIN:.1f} ps) "
+          f"{dict(met='met', open='open', setup='open for setup alone, so the threshold step is tried')[state]}")
 
 
 main()

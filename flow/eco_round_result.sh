@@ -36,3 +36,13 @@ fi
 
 # Keep the better of this round and its input
 python3 flow/eco_pick.py --build $build --round $round
+
+# Try the threshold step on a choice that misses setup alone
+if [[ $(<$build/6_eco_pick$round.met) == setup ]]; then
+  trial=$build/6_eco_pick${round}_threshold.log
+  ECT_VT_MODE=find ECT_VT_INPUT=6_eco_pick$round.odb ECT_VT_SPEF=6_eco_pick$round.spef \
+    ECT_VT_SWAPS=6_eco_pick${round}_threshold.swaps "${openroad[@]}" flow/eco_vt.tcl > $trial 2>&1 ||
+    { tail -20 $trial; echo "eco round $round: the threshold trial failed"; exit 1; }
+  grep -h "^eco vt find: \(before\|after\)" $trial
+  python3 flow/eco_pick.py --build $build --round $round --threshold-log $trial
+fi

@@ -51,7 +51,7 @@ proc report_state {label} {
 }
 
 # The swap list that the find session writes and the func session applies
-set swap_file $build/6_eco_vt.swaps
+set swap_file $build/[expr {[info exists ::env(ECT_VT_SWAPS)] ? $::env(ECT_VT_SWAPS) : "6_eco_vt.swaps"}]
 set db_input [expr {$mode eq "shift" ? "6_eco_vt.odb" : $input}]
 progress "read $build/$db_input"
 source flow/corners.tcl
