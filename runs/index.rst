@@ -718,3 +718,13 @@ reached, so the figure does not exist.
      - 0 (detailed route)
      - \-
      - ``fresh-03.rst``
+   * - fresh-04
+     - f58bde8
+     - one ``make signoff`` from an empty build folder, stopped in placement to take the threshold trial
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``fresh-04.rst``
