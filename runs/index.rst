@@ -728,3 +728,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``fresh-04.rst``
+   * - cts-16
+     - 62f6e84 with a patch
+     - trial of row E1's split of entry gate copies whose registers lie more than 20 um apart, clock stage only: 2,000 copies, largest spread 20.0 um
+     - -1.8
+     - -1.8
+     - +9.3
+     - \-
+     - \-
+     - 15,639
+     - ``cts-16.rst``
