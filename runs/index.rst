@@ -738,3 +738,13 @@ reached, so the figure does not exist.
      - \-
      - 15,639
      - ``cts-16.rst``
+   * - eco-13
+     - 428a784 with a changed copy
+     - trials of the first ECO round's setup repair margin on run fresh-03, in the repair's view, not routed
+     - -17.5 (best)
+     - -45.1
+     - +8.0
+     - \-
+     - \-
+     - \-
+     - ``eco-13.rst``
