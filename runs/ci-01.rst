@@ -202,3 +202,15 @@ edits, and the layout picture), with an empty HOME, passed in 7 minutes::
   PASS  sdc          22 of 22 items passed, 115 s
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-17 on a fresh clone of commit 4ef9223 (shift hold in every ECO round,
+the threshold trial, the views and own checks side by side), with an empty
+HOME and ``CI_THREADS=4`` to leave the cores to run fresh-05, passed in 7
+minutes::
+
+  PASS  design       14 of 14 items passed, 16 s
+  PASS  bench        13 of 13 items passed, 70 s
+  PASS  mutants      2 of 2 items passed, 142 s
+  PASS  sdc          22 of 22 items passed, 112 s
+  check_floorplan: pass
+  ci: passed in 7 minutes

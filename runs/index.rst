@@ -748,3 +748,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``eco-13.rst``
+   * - ci-17
+     - 4ef9223
+     - CI on a fresh clone with an empty HOME and 4 flow threads, passed in 7 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
