@@ -206,6 +206,9 @@ foreach gate $entry_gates {
 set slice_width [expr {($core_east - $core_west) / (1 << $spine_levels)}]
 set group_size 8
 set gate_copies {}
+set entry_copies {}
+set copy_members {}
+set copy_centres {}
 foreach gate $entry_gates {
   regexp {entry\\?\[(\d+)\\?\]} [$gate getName] -> entry
   set gated [[$gate findITerm GCLK] getNet]
@@ -250,11 +253,84 @@ foreach gate $entry_gates {
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
     place_at $copy $x $y
     lappend gate_copies $copy
+    dict lappend entry_copies $entry $copy
+    dict set copy_members $copy $members
+    dict set copy_centres $copy [list $x $y]
     set copy ""
   }
 }
 puts "entry gates: [llength $entry_gates] cloned into [llength $gate_copies] by slice"
 set entry_gates $gate_copies
+
+# Hand a register that lies far from its copy to the nearest other copy of
+# the same entry with room. Groups cut by height alone left a register 55.8 um
+# below the other six of clock_entry_13_gate_8_1 in run fresh-03, where it read
+# 60.6 ps of clock slew at the typical corner once routed, against 60 ps, and
+# copy 8_0 of that entry lay 13 um from it.
+set copy_reach 20.0
+set handed 0
+set touched {}
+dict for {entry copies} $entry_copies {
+  foreach copy $copies {
+    lassign [dict get $copy_centres $copy] cx cy
+    foreach member [dict get $copy_members $copy] {
+      lassign $member iterm x y
+      if {abs($x - $cx) + abs($y - $cy) <= $copy_reach || [llength [dict get $copy_members $copy]] == 1} {
+        continue
+      }
+      set nearest ""
+      set nearest_distance $copy_reach
+      foreach other $copies {
+        if {$other eq $copy || [llength [dict get $copy_members $other]] >= $group_size} {
+          continue
+        }
+        lassign [dict get $copy_centres $other] ox oy
+        set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+        if {$distance < $nearest_distance} {
+          set nearest $other
+          set nearest_distance $distance
+        }
+      }
+      if {$nearest eq ""} {
+        continue
+      }
+      set target [[$nearest findITerm GCLK] getNet]
+      $iterm disconnect
+      $iterm connect $target
+      if {[$iterm getNet] ne $target} {
+        error "cts: [[$iterm getInst] getName] did not move to [$nearest getName]"
+      }
+      dict set copy_members $copy [lsearch -all -inline -not -exact [dict get $copy_members $copy] $member]
+      dict lappend copy_members $nearest $member
+      dict set touched $copy 1
+      dict set touched $nearest 1
+      incr handed
+      puts [format "entry gates: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
+        [$copy getName] [expr {abs($x - $cx) + abs($y - $cy)}] [$nearest getName] $nearest_distance]
+    }
+  }
+}
+
+# Centre the copies that lost or gained a register
+foreach copy [dict keys $touched] {
+  set members [dict get $copy_members $copy]
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+  place_at $copy $x $y
+  dict set copy_centres $copy [list $x $y]
+}
+
+# Report the farthest register from its copy
+set farthest 0.0
+dict for {copy members} $copy_members {
+  lassign [dict get $copy_centres $copy] cx cy
+  foreach member $members {
+    lassign $member iterm x y
+    set farthest [expr {max($farthest, abs($x - $cx) + abs($y - $cy))}]
+  }
+}
+puts [format "entry gates: %d registers handed to a nearer copy, farthest register now %.1f um from its copy" \
+  $handed $farthest]
 
 # Place the root mux under core_clk and the root buffer above the trunk
 set pin_box [[$block findBTerm core_clk] getBBox]
