@@ -758,3 +758,23 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - fresh-05
+     - 428a784
+     - one ``make signoff`` from an empty build folder, stopped in the first ECO round: route 0 violations in 40 minutes, the entry gate copy at 60.6 ps would have kept every round open
+     - -42.9 (repair's view)
+     - -232.2
+     - +8.0 (repair's view)
+     - 0
+     - 0 (detailed route)
+     - \-
+     - ``fresh-05.rst``
+   * - cts-17
+     - 84d593d
+     - clock stage only: 192 registers handed to a nearer entry gate copy, worst slow clock pin 53.2 ps on placement parasitics
+     - +0.1
+     - 0.0
+     - +9.8
+     - \-
+     - \-
+     - 15,132
+     - ``cts-17.rst``
