@@ -55,6 +55,8 @@ Entry gates
 
 Each of the 128 table entries clocks 56 registers, which placement spreads over 130 to 240 um of the table. The stage clones each entry gate for every tap slice that holds some of its registers, sorts a slice's registers by height and splits them into groups of at most eight. Each copy is placed at the centre of its group. A copy shares CLK and ENA with its original and takes SE from the ``scan_en`` leaf of one of its registers. The original keeps its name and its first group, and the copies are named ``clock_entry_E_gate_S_P`` for entry E, slice S and group P. Run cts-14 has 1,355 entry gates in all. Copies of up to 24 registers gave 86.7 ps of clock-pin slew at the typical corner against 60 ps (run signoff-01).
 
+Since commit 84d593d the stage then hands a register that lies more than 20 um from its copy's centre to the nearest other copy of the same entry whose centre lies within 20 um of it and that drives fewer than eight registers, and centres both copies again. Groups cut by height alone had left ``u_table.entry[13].stored[22]`` 55.8 um from ``clock_entry_13_gate_8_1`` and about 48 um below the copy's six other registers. Once routed it read 60.6 ps at the typical corner, the worst clock pin that the ECO stage cannot mend. In run cts-17, 192 registers moved, that register went to copy 8_0 at 12.2 um, and 178 copies still have a register more than 20 um away, since no copy of their entry with room lies near it. A copy can then serve registers of two slices and hang on the entry tap of one of them (143 registers in run cts-17), so its name no longer gives the slice of every register. A copy keeps the SE that it took from its first register before the hand-off, which in 70 copies of run cts-17 is a ``scan_en`` leaf that none of its remaining registers uses. Every copy is trimmed on the mean arrival of its own registers as before (*Design review*, rows D1 to D7).
+
 Trims
 -----
 

@@ -229,7 +229,7 @@ Rows E1 to E5 come from checking the clock edits of the ECO stage (``flow/eco_cl
      - The clock buffer for clock-pin slew was never inserted. ``mend_clock_slew`` in ``flow/eco.tcl`` escapes the brackets of an instance name that the database already holds escaped, so in every func round of runs eco-07 to eco-09, and in the stopped fourth round, ``get_pins`` found nothing (``[WARNING STA-0363] pin 'u_table.entry\\[13\\].stored\\[22\\]$_DFF_P_/CLK' not found``, then ``[WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified``). The stage still printed ``1 of 7 loads behind a new clock buffer at 177.0 12.0`` and carried on. Run eco-10's layout holds no ``eco_clock`` cell. The register stays 55.8 um from ``clock_entry_13_gate_8_1_cell`` and about 48 um below the copy's other six registers, and it is the worst clock pin of the block, 59.6 ps against 60 ps at the typical corner (59.638 ps in run signoff-07, 60.6 ps in run eco-07's slew session). A probe on run eco-10's layout reads 73.7 ps there at the slow corner, against 60.7 to 61.2 ps at the six neighbours, and a clock 10.3 ps later than theirs. ``mend_slew`` builds its pin names the same way, so a signal slew repair on a bracketed name would also do nothing, although it did not run in these rounds.
      - serious
      - Take the load pins without adding escapes (from the STA objects of the instances, for example), and stop the round when ``insert_buffer`` adds no cell. Run slew-01 measured a simpler mend on release 1.1's layout: sizing the copy from ICGx4 to ICGx5 takes that pin from 59.6 to 55.5 ps at the typical corner and its clock 2.0 ps earlier at the slow corner, where a buffer would make it later (not legalized, routed or timed). The lasting fix is in the clock stage: split an entry gate copy whose registers lie more than 20 um apart, so that this register gets a copy beside it and the ECO has nothing to mend.
-     - Fixed in commits 9abfb3f and 456d23c for the script: the load pins are taken by the names that the database holds, the round fails when a load stays on its old net, and an entry gate copy gets no buffer. Commit 456d23c sized such a copy up, which made its slew worse in run fresh-03, so the mend now leaves it alone (row K3). The lasting fix in the clock stage is not made. On run clean-05's layout about 560 of the 1,355 entry gate copies have registers more than 20 um apart, so the split would add several hundred copies and change the clock architecture, which needs a build through routing of its own to judge. Run cts-16 tried the split at the clock stage alone: 2,000 copies, none over 20 um, and the register behind ``clock_entry_13_gate_8_1`` from 61.3 to 8.1 ps at the slow corner, for 2,670 more clock cells, 420 more hold buffers, 4.2% more cell area and 2.4 ps of setup. It did not lower the block's worst clock pin at the typical corner, whose next holder is a leaf buffer's register, and it was not routed, so it is not in the flow. Sign-off's clock-pin slew item at the typical corner covers it.
+     - Fixed in commits 9abfb3f and 456d23c for the script: the load pins are taken by the names that the database holds, the round fails when a load stays on its old net, and an entry gate copy gets no buffer. Commit 456d23c sized such a copy up, which made its slew worse in run fresh-03, so the mend now leaves it alone (row K3). The lasting fix in the clock stage is not made. On run clean-05's layout about 560 of the 1,355 entry gate copies have registers more than 20 um apart, so the split would add several hundred copies and change the clock architecture, which needs a build through routing of its own to judge. Commit 84d593d takes the cheaper way: the clock stage hands a register more than 20 um from its copy to the nearest copy of the same entry within 20 um that has room, which moved ``u_table.entry[13].stored[22]`` to copy 8_0 at 12.2 um in run cts-17 with no gate added (rows D1 to D7). Run fresh-06 is the first build through routing with it. Run cts-16 tried the split at the clock stage alone: 2,000 copies, none over 20 um, and the register behind ``clock_entry_13_gate_8_1`` from 61.3 to 8.1 ps at the slow corner, for 2,670 more clock cells, 420 more hold buffers, 4.2% more cell area and 2.4 ps of setup. It did not lower the block's worst clock pin at the typical corner, whose next holder is a leaf buffer's register, and it was not routed, so it is not in the flow. Sign-off's clock-pin slew item at the typical corner covers it.
    * - E2
      - The documents describe clock edits that the signed-off layout does not hold and leave out some that it does. *Clock trunk*, section Cells and layers, says that a driver over 56 ps gets an ``eco_clock_N`` buffer, and *Release notes*, section Known weaknesses, lists such buffers in the layout. There are none (E1), and runs eco-08 and eco-09 quote the stage's buffer line as if it had worked. No document says that run eco-07 moved the leaf buffers ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` to their loads (22 and 15 registers, 61.1 and 56.1 ps before). The two skew buffers are named ``eco_skew_118777`` and ``eco_skew_218778`` in the layout, not ``eco_skew_1`` and ``eco_skew_2`` as in run eco-08, because ``insert_buffer`` appends a number to the cell name as well as to the net name. *Clock trunk*, section Measurement, defines skew as the spread over all sinks without saying that flops delayed on purpose are among them, and the 19.1 ps spread of ``clock_buffer_tap_8`` at the slow corner (run signoff-08) comes from them.
      - minor
@@ -328,7 +328,7 @@ Rows K1 to K9 come from checking the ECO changes of commit 9abfb3f (the round ch
      - Sizing up clock drivers repeats what run eco-03 recorded: two drivers sized up there read 71.6 and 72.3 ps after legalization and routing. The size ladder went on to ICGx5p33DC, more than twice as wide as ICGx4, and the round choice counted drivers over 56 ps but not the worst slew.
      - serious
      - Stop the gate ladder at ICGx5, report where resized clock cells land, and carry the worst typical clock-pin slew into the round result.
-     - Commit 456d23c stopped the ladder at ICGx5, reported where resized clock cells land and ranked a round over 60 ps below any other, but sizing up still made it worse: in run fresh-03 the legalizer moved ``clock_entry_13_gate_8_1_cell`` 4.5 um when it became ICGx5, and its worst clock pin went from 60.6 to 69.2 ps at the typical corner once routed. The mend now leaves entry gate copies alone, as the layouts of releases 1.1 and 1.2 in effect did (59.1 ps in run clean-04), and the rounds stop on a worst clock pin of 59 ps rather than on the mend's 56 ps target. No build has run with this change. Sizing up a buffer is still allowed. The lasting fix is the split of row E1.
+     - Commit 456d23c stopped the ladder at ICGx5, reported where resized clock cells land and ranked a round over 60 ps below any other, but sizing up still made it worse: in run fresh-03 the legalizer moved ``clock_entry_13_gate_8_1_cell`` 4.5 um when it became ICGx5, and its worst clock pin went from 60.6 to 69.2 ps at the typical corner once routed. The mend now leaves entry gate copies alone, as the layouts of releases 1.1 and 1.2 in effect did (59.1 ps in run clean-04), and the rounds stop on a worst clock pin of 59 ps rather than on the mend's 56 ps target. No build has run with this change. Sizing up a buffer is still allowed. The lasting fix is the split of row E1, and commit 84d593d now hands the register behind that copy to a nearer copy of its entry in the clock stage (run cts-17).
    * - K4
      - Sizing up a buffer ahead of port registers has no bound. ``u_wr_path.mc_wr_data[4]`` is 32.9 ps from the mean against 35 ps (run clean-04), so a faster write leaf buffer could break the budget.
      - minor
@@ -359,3 +359,53 @@ Rows K1 to K9 come from checking the ECO changes of commit 9abfb3f (the round ch
      - minor
      - Mend the signal slew by new buffers only, or in a session of its own.
      - Open. The round fails loudly with EST-0104 rather than passing.
+
+Entry gate hand-off in the clock stage
+======================================
+
+Rows D1 to D7 come from checking commit 84d593d, which hands a register far from its entry gate copy to a nearer copy of the same entry in ``flow/cts.tcl``, against the requirements (*Requirements*, sections Clocks and modes and Targets) and the plan (*Architecture*, sections Clock structure and Scan). The evidence is the clock stage logs of test run cts-17 and baseline run fresh-03 (same scan database), the read-only measurement of both on placement parasitics, the clock-pin slew lists of runs fresh-03 and fresh-05, and a read-only probe of both clock stage databases. Nothing was routed for this check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The copies are grouped by an entry number parsed from the original gate's name, and the ``regexp`` result is not checked. A gate whose name does not match keeps the previous gate's ``entry``, its copies join that entry's list, and the hand-off can then move a register onto a copy with another enable. Nothing compares the two copies' ENA before the move. Today's netlist is not affected (D7).
+     - minor
+     - Key the copies by the original gate instance, stop with an error when the name does not match, and check that both copies share the ENA net before a register moves.
+     - Open. The netlist of this layout is not affected (row D7). The stage is left as it is until run fresh-06, which builds commit 84d593d from an empty folder, has given its verdict, so that the repository's flow stays the one that this build runs.
+   * - D2
+     - A copy takes SE from the scan_en leaf of its lowest register before the hand-off, and that register can be handed away. In run cts-17, 70 copies take SE from a leaf that none of their registers uses (none in run fresh-03). The leaf still carries ``scan_en``, so shift still forces every copy on, but the SE wire can reach a register more than 20 um away, and the stage comment and *Clock trunk*, section Entry gates, no longer hold.
+     - minor
+     - Connect SE after the hand-off, from a register that the copy keeps.
+     - Open. The netlist of this layout is not affected (row D7). The stage is left as it is until run fresh-06, which builds commit 84d593d from an empty folder, has given its verdict, so that the repository's flow stays the one that this build runs.
+   * - D3
+     - The reach test and the search for the nearest copy use the centres of the clone step, and the copies are centred again only at the end. A copy that receives a register moves toward it, so its own registers can end up more than 20 um away, and a copy that has lost registers is still judged by its old centre. The pass is a single greedy sweep in the order of the gate's loads. After it, 178 copies still have a register more than 20 um from the placed copy (267 in run fresh-03), the farthest at 42.8 um. How many of these the re-centring caused was not checked. The run record cts-17 calls the 178 registers, but the measurement counts copies.
+     - minor
+     - Centre both copies again after each move and repeat the sweep until no register moves. Correct the run record.
+     - The run record cts-17 is corrected. The repeated sweep is open, for the reason of row D1.
+   * - D4
+     - The pass prints one line per moved register (192 lines, with escaped names) and then only the farthest distance. The count of registers still beyond the 20 um reach, which is the figure that tells you whether the pass worked, is not printed.
+     - minor
+     - Print the count moved and the count still beyond the reach, and leave the per-register lines out.
+     - Open, for the reason of row D1.
+   * - D5
+     - In run cts-17, 143 registers hang below an entry tap of another slice (none in run fresh-03), and at least 98 of the 192 moves go between copies named for different slices. One copy changed its tap after re-centring (``clock_buffer_entry_tap_11`` 102 sinks against 101, ``clock_buffer_entry_tap_12`` 78 against 79). The plan places only the loads of a regional gate by slice, and each copy is trimmed on its own mean, so no rule breaks. However, the comment above the clone step, *Clock trunk*, section Entry gates, and the copy names ``clock_entry_E_gate_S_P`` still say that a copy serves one slice, and rows E1 and K3 still say that the clock stage fix is not made.
+     - minor
+     - Describe the hand-off, the copies that serve two slices and the SE source in *Clock trunk*, and bring rows E1 and K3 up to date.
+     - *Clock trunk*, section Entry gates, now describes the hand-off, the copies that serve two slices and the SE source, and rows E1 and K3 name the change. The stage comment is open, for the reason of row D1.
+   * - D6
+     - The commit message says that ``u_table.entry[13].stored[22]`` was the block's worst clock pin in every routed build, at 60.6 ps in runs fresh-03 and fresh-05. In both runs the routed slew list has a load of ``clkbuf_3_3_0_clock_read_tap_6`` worse, at 61.2 ps. The register was the worst pin that the ECO cannot mend. The message and the code comment put the register 55.8 um below the other six, while row E1 gives 55.8 um from the copy and about 48 um below the six, and the stage reads 55.4 um from the copy's centre. "No cell added" holds for the pass, but the trims rose from 5,001 to 5,002. The other figures match the logs: 192 moved, 12.2 um to copy 8_0, 48.4 to 17.5 ps (typical) and 61.3 to 24.6 ps (slow) at the register, worst slow pin 61.3 to 53.2 ps, setup +0.1 ps (+0.6), hold +9.8 ps (+9.9) and 7,290 hold buffers (7,327).
+     - minor
+     - Correct the code comment and state the figures this way in the run record.
+     - The run record cts-17 states the figures this way. The commit message stays as it is, and the code comment is open, for the reason of row D1.
+   * - D7
+     - Checked and found to hold. In both databases every one of the 7,168 table registers sits on a copy whose ENA traces through buffers to its own entry's enable driver, and the 128 entries have 128 distinct drivers. Exactly 192 registers changed copies, as the log says. Every copy drives 1 to 8 registers, and its CLK traces through trims and its entry tap to ``u_gate_buffer.entry_icg``. No gate is added (1,360 clock gates in both), and no register leaves the buffer region's gate, so the gated share cannot change. The loops iterate over copies of the dictionaries, so changing ``copy_members`` inside them is safe, and a register moves at most once. Restitching reads each flop's clock net from the database after the hand-off (2,528 links between clock nets against 2,549, 1,666 SI hold buffers against 1,679). At the slow corner the latest register is 318.8 ps (319.8 ps), the earliest 239.1 ps in both and the mean 303.0 ps (303.1 ps). The latest fast-corner register is 216.1 ps (216.2 ps), the trim target is 310.7 ps in both, and the measured hold at the fast corner is 9.6 ps (7.8 ps). The setup path at +0.1 ps ends at ``u_table.head[26]`` and involves no moved register.
+     - none
+     -
+     - Not checked: the routed clock-pin slew at the typical corner, which is the reason for the change, and the clock report (skew by its definition, port registers, shift mode).

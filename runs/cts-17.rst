@@ -28,8 +28,8 @@ placement parasitics with the typical corner loaded as well.
      - 1,355
      - 2,000
    * - Farthest register from its copy
-     - 55.7 um
-     - 42.8 um (178 over 20 um)
+     - 55.7 um (267 copies with a register over 20 um away)
+     - 42.8 um (178 such copies)
      - 16.6 um
    * - ``u_table.entry[13].stored[22]`` slew, slow and typical
      - 61.3 and 48.4 ps
@@ -62,9 +62,16 @@ placement parasitics with the typical corner loaded as well.
 
 The register that decided the block's clock-pin slew in every routed build
 moves to a copy 12.2 um away, and the worst slow-corner register clock pin
-falls by 8.1 ps, at no cost in cells and 0.5 ps of setup at this stage. 178
-registers stay more than 20 um from their copy, since no copy of their entry
-with room lies near them. The typical corner's worst pin on these
+falls by 8.1 ps, at no cost in gates (one trim more, 5,002) and 0.5 ps of
+setup at this stage. 178 copies still have a register more than 20 um away,
+since no copy of its entry with room lies near it, and how many of these the
+centring after the hand-off made was not counted. The register lay 55.4 um
+from its copy's centre at this stage, which row E1 gives as 55.8 um from the
+copy and about 48 um below the copy's six other registers. In the routed
+slew lists of runs fresh-03 and fresh-05 a load of
+``clkbuf_3_3_0_clock_read_tap_6`` read 61.2 ps, worse than this register's
+60.6 ps, but that buffer is one that the ECO's slew mend moves, and this
+register was the worst pin that the ECO cannot mend. The typical corner's worst pin on these
 parasitics is a register of the leaf buffer that the ECO's slew mend moves.
 Note that placement parasitics read about 12 ps less than the routed block
 at the typical corner, so only a routed build (run fresh-06) can show the
