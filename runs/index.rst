@@ -778,3 +778,13 @@ reached, so the figure does not exist.
      - \-
      - 15,132
      - ``cts-17.rst``
+   * - fresh-06
+     - 84d593d
+     - one ``make signoff`` from an empty build folder: one ECO round and the threshold trial, SIGNOFF PASS and every own check in 3 h 22 min
+     - +10.3
+     - 0.0
+     - +3.0
+     - 0
+     - drc passed
+     - 12,300 (cells)
+     - ``fresh-06.rst``
