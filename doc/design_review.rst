@@ -229,7 +229,7 @@ Rows E1 to E5 come from checking the clock edits of the ECO stage (``flow/eco_cl
      - The clock buffer for clock-pin slew was never inserted. ``mend_clock_slew`` in ``flow/eco.tcl`` escapes the brackets of an instance name that the database already holds escaped, so in every func round of runs eco-07 to eco-09, and in the stopped fourth round, ``get_pins`` found nothing (``[WARNING STA-0363] pin 'u_table.entry\\[13\\].stored\\[22\\]$_DFF_P_/CLK' not found``, then ``[WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified``). The stage still printed ``1 of 7 loads behind a new clock buffer at 177.0 12.0`` and carried on. Run eco-10's layout holds no ``eco_clock`` cell. The register stays 55.8 um from ``clock_entry_13_gate_8_1_cell`` and about 48 um below the copy's other six registers, and it is the worst clock pin of the block, 59.6 ps against 60 ps at the typical corner (59.638 ps in run signoff-07, 60.6 ps in run eco-07's slew session). A probe on run eco-10's layout reads 73.7 ps there at the slow corner, against 60.7 to 61.2 ps at the six neighbours, and a clock 10.3 ps later than theirs. ``mend_slew`` builds its pin names the same way, so a signal slew repair on a bracketed name would also do nothing, although it did not run in these rounds.
      - serious
      - Take the load pins without adding escapes (from the STA objects of the instances, for example), and stop the round when ``insert_buffer`` adds no cell. Run slew-01 measured a simpler mend on release 1.1's layout: sizing the copy from ICGx4 to ICGx5 takes that pin from 59.6 to 55.5 ps at the typical corner and its clock 2.0 ps earlier at the slow corner, where a buffer would make it later (not legalized, routed or timed). The lasting fix is in the clock stage: split an entry gate copy whose registers lie more than 20 um apart, so that this register gets a copy beside it and the ECO has nothing to mend.
-     - Fixed in commits 9abfb3f and 456d23c for the script: the load pins are taken by the names that the database holds, the round fails when a load stays on its old net, and an entry gate copy gets no buffer. Commit 456d23c sized such a copy up, which made its slew worse in run fresh-03, so the mend now leaves it alone (row K3). The lasting fix in the clock stage is not made. On run clean-05's layout about 560 of the 1,355 entry gate copies have registers more than 20 um apart, so the split would add several hundred copies and change the clock architecture, which needs a build through routing of its own to judge. Commit 84d593d takes the cheaper way: the clock stage hands a register more than 20 um from its copy to the nearest copy of the same entry within 20 um that has room, which moved ``u_table.entry[13].stored[22]`` to copy 8_0 at 12.2 um in run cts-17 with no gate added (rows D1 to D7). Run fresh-06 is the first build through routing with it. Run cts-16 tried the split at the clock stage alone: 2,000 copies, none over 20 um, and the register behind ``clock_entry_13_gate_8_1`` from 61.3 to 8.1 ps at the slow corner, for 2,670 more clock cells, 420 more hold buffers, 4.2% more cell area and 2.4 ps of setup. It did not lower the block's worst clock pin at the typical corner, whose next holder is a leaf buffer's register, and it was not routed, so it is not in the flow. Sign-off's clock-pin slew item at the typical corner covers it.
+     - Fixed in commits 9abfb3f and 456d23c for the script: the load pins are taken by the names that the database holds, the round fails when a load stays on its old net, and an entry gate copy gets no buffer. Commit 456d23c sized such a copy up, which made its slew worse in run fresh-03, so the mend now leaves it alone (row K3). The lasting fix in the clock stage is not made. On run clean-05's layout about 560 of the 1,355 entry gate copies have registers more than 20 um apart, so the split would add several hundred copies and change the clock architecture, which needs a build through routing of its own to judge. Commit 84d593d takes the cheaper way: the clock stage hands a register more than 20 um from its copy to the nearest copy of the same entry within 20 um that has room, which moved ``u_table.entry[13].stored[22]`` to copy 8_0 at 12.2 um in run cts-17 with no gate added (rows D1 to D7). Run fresh-06, the first build through routing with it, read no clock driver over 56 ps after the route and a worst clock pin of 53.4 ps at the typical corner after its first round, and ended in SIGNOFF PASS. Run cts-16 tried the split at the clock stage alone: 2,000 copies, none over 20 um, and the register behind ``clock_entry_13_gate_8_1`` from 61.3 to 8.1 ps at the slow corner, for 2,670 more clock cells, 420 more hold buffers, 4.2% more cell area and 2.4 ps of setup. It did not lower the block's worst clock pin at the typical corner, whose next holder is a leaf buffer's register, and it was not routed, so it is not in the flow. Sign-off's clock-pin slew item at the typical corner covers it.
    * - E2
      - The documents describe clock edits that the signed-off layout does not hold and leave out some that it does. *Clock trunk*, section Cells and layers, says that a driver over 56 ps gets an ``eco_clock_N`` buffer, and *Release notes*, section Known weaknesses, lists such buffers in the layout. There are none (E1), and runs eco-08 and eco-09 quote the stage's buffer line as if it had worked. No document says that run eco-07 moved the leaf buffers ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` to their loads (22 and 15 registers, 61.1 and 56.1 ps before). The two skew buffers are named ``eco_skew_118777`` and ``eco_skew_218778`` in the layout, not ``eco_skew_1`` and ``eco_skew_2`` as in run eco-08, because ``insert_buffer`` appends a number to the cell name as well as to the net name. *Clock trunk*, section Measurement, defines skew as the spread over all sinks without saying that flops delayed on purpose are among them, and the 19.1 ps spread of ``clock_buffer_tap_8`` at the slow corner (run signoff-08) comes from them.
      - minor
