@@ -171,9 +171,15 @@ clock region and the clock trunk wires:
 What was not done
 -----------------
 
-The release run (``signoff run signoff/ect.toml --release``) on this build
-was started at 21:57 UTC and is not part of this record, so release 1.3 is
-not made. No second clean build of this commit ran. The threshold trial
+The release run, ``signoff run signoff/ect.toml --release --out
+build/signoff-release`` in the same clone on the same build, ran from 21:57
+to 22:20 UTC and passed::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS ect: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release documents (release notes, *Clock trunk* and *Integration*) are
+not yet brought to this build, so release 1.3 is not declared. No second clean build of this commit ran. The threshold trial
 and the round skip ran for the first time here. The round choice between
 two routed rounds, the last step's DRT-1231 recovery and the slew mend's
 buffer insertion in a routed round did not run. The hold margin at the

@@ -4,7 +4,7 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 ![Routed layout of release 1.2: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture from run clean-05's database, which holds run clean-04's layout byte for byte](runs/pictures/clean-05-layout.png)
 
-Release 1.2 passed sign-off in a build assembled over three make calls on a kept route, and no single make call has yet rebuilt the block to a verdict. One `make signoff` from an empty build folder at commit c71bfd7 (run fresh-01) stopped in the last ECO step with DRT-1231, before any view, verdict or own check ([runs/fresh-01.rst](runs/fresh-01.rst)). Three more calls from an empty folder, each with the fixes that the one before had shown, were stopped before a verdict: run fresh-03 at commit 456d23c in its second ECO round, when a whole build was taking 7 to 8.5 hours ([runs/fresh-03.rst](runs/fresh-03.rst)), run fresh-04 in placement, to let a trial of the threshold step end the rounds ([runs/fresh-04.rst](runs/fresh-04.rst)), and run fresh-05 in its first ECO round, because one register 55.8 um from its entry gate copy held the clock-pin slew at 60.6 ps, which no round could change ([runs/fresh-05.rst](runs/fresh-05.rst)). Commit 84d593d hands such registers to a nearer copy of the same entry in the clock stage (run cts-17). One `make signoff SIGNOFF_ARGS=--record` from an empty build folder at that commit (run fresh-06) then rebuilt the block in 3 hours and 22 minutes, with one ECO round whose setup a trial of the threshold step closed, and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing: func setup +10.3 ps, hold +3.0 ps, clock-pin slew 53.4 ps and insertion 337.5 ps ([runs/fresh-06.rst](runs/fresh-06.rst)). Its figures are in `runs/signoff.csv`. The release run on that build has not been recorded, so no release 1.3 exists yet, and release 1.2 stays the released layout. Release 1.2 is run clean-04's layout, built from committed files in a clean checkout: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views, the sign-off run and the own checks in run clean-04 at commit d63c414. Make reran in each run only the stages whose inputs had changed. `make signoff SIGNOFF_ARGS=--record` in run clean-04 ended with `SIGNOFF PASS ect: 27 passed` and every own check passing ([runs/clean-04.rst](runs/clean-04.rst)), and `signoff run signoff/ect.toml --release` on the same build with `SIGNOFF PASS ect: 28 passed` (run release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)). The layout has the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage. Its shift pass and three func rounds work on parasitics extracted from the round before, and each round routes every signal net and the clock trunk again, with useful skew at a few capture flops from the second round on and hold repaired in shift once more before the last route, off the nets of func setup paths under 50 ps (run eco-11). A threshold step then swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire, and the last step takes the last trim off an entry gate copy whose registers clock after 340 ps at the slow corner (run clean-04). Run clean-05 rebuilt the last step with the fixes of commit a892970 into the same layout, byte for byte, and the same sign-off figures ([runs/clean-05.rst](runs/clean-05.rst)).
+Release 1.2 passed sign-off in a build assembled over three make calls on a kept route, and no single make call has yet rebuilt the block to a verdict. One `make signoff` from an empty build folder at commit c71bfd7 (run fresh-01) stopped in the last ECO step with DRT-1231, before any view, verdict or own check ([runs/fresh-01.rst](runs/fresh-01.rst)). Three more calls from an empty folder, each with the fixes that the one before had shown, were stopped before a verdict: run fresh-03 at commit 456d23c in its second ECO round, when a whole build was taking 7 to 8.5 hours ([runs/fresh-03.rst](runs/fresh-03.rst)), run fresh-04 in placement, to let a trial of the threshold step end the rounds ([runs/fresh-04.rst](runs/fresh-04.rst)), and run fresh-05 in its first ECO round, because one register 55.8 um from its entry gate copy held the clock-pin slew at 60.6 ps, which no round could change ([runs/fresh-05.rst](runs/fresh-05.rst)). Commit 84d593d hands such registers to a nearer copy of the same entry in the clock stage (run cts-17). One `make signoff SIGNOFF_ARGS=--record` from an empty build folder at that commit (run fresh-06) then rebuilt the block in 3 hours and 22 minutes, with one ECO round whose setup a trial of the threshold step closed, and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing: func setup +10.3 ps, hold +3.0 ps, clock-pin slew 53.4 ps and insertion 337.5 ps ([runs/fresh-06.rst](runs/fresh-06.rst)). Its figures are in `runs/signoff.csv`. `signoff run signoff/ect.toml --release` on the same build then passed with `SIGNOFF PASS ect: 29 passed`. The release documents are not yet brought to that build, so release 1.3 is not declared, and release 1.2 stays the released layout. Release 1.2 is run clean-04's layout, built from committed files in a clean checkout: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views, the sign-off run and the own checks in run clean-04 at commit d63c414. Make reran in each run only the stages whose inputs had changed. `make signoff SIGNOFF_ARGS=--record` in run clean-04 ended with `SIGNOFF PASS ect: 27 passed` and every own check passing ([runs/clean-04.rst](runs/clean-04.rst)), and `signoff run signoff/ect.toml --release` on the same build with `SIGNOFF PASS ect: 28 passed` (run release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)). The layout has the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage. Its shift pass and three func rounds work on parasitics extracted from the round before, and each round routes every signal net and the clock trunk again, with useful skew at a few capture flops from the second round on and hold repaired in shift once more before the last route, off the nets of func setup paths under 50 ps (run eco-11). A threshold step then swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire, and the last step takes the last trim off an entry gate copy whose registers clock after 340 ps at the slow corner (run clean-04). Run clean-05 rebuilt the last step with the fixes of commit a892970 into the same layout, byte for byte, and the same sign-off figures ([runs/clean-05.rst](runs/clean-05.rst)).
 
 Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The margins are thin (hold +3.6 ps at the fast corner, port registers 32.9 ps against 35 ps, clock-pin slew 59.1 ps against 60 ps), and the known weaknesses are listed in [doc/release_notes.rst](doc/release_notes.rst). Release 1.1 (run eco-10's layout at commit b78f691) was signed off too, but its ECO rounds were built by earlier commits and adopted.
 
