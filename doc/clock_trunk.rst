@@ -62,7 +62,7 @@ Trims
 
 After the leaf trees are built, the stage reads the mean late arrival at the slow corner of the sinks below each register tap, macro tap and entry gate copy. The target is the latest mean of a register tap or an entry gate copy. Each branch that is early gets ``BUFx4f_ASAP7_75t_SL`` trims in series ahead of its tap buffer or its gate's CLK pin, one per 18 ps of lag. A branch within 13.5 ps of the target gets none. Each trim drives a single input and adds about the same delay. The stage makes up to five passes, because the target rises by 1 to 2 ps with each pass (run cts-14). Entry taps are not trimmed, because the copies below one tap drive different numbers of registers. Run cts-14 placed 5,001 trims, and its last target was 310.7 ps (``clock_read_tap_1``).
 
-The trims are set from placement estimates. Routed, a copy with one register far from it can come later than the rest: in run clean-03 ``u_table.entry[40].stored[30]``, 21.1 um from its copy ``clock_entry_40_gate_6_0_cell``, clocked at 350.1 ps at the slow corner, about 11 ps after every other sink. The last step of the ECO stage (``flow/eco_insertion.tcl``) therefore takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner with extracted parasitics, where func setup into its registers and enable keeps 5 ps after the trim's slow delay, and func and shift hold out of its registers keep 5 ps after the larger of its slow and fast delays. It leaves alone a copy that drives a clock cell, and a copy whose trim hangs on a shared net, since that net's new route would move every other copy on it. It then routes the trim's input net to the gate, and the func check after the route fails if the latest sink is over the 350 ps limit. In run clean-04 it took ``clock_trim_4901_cell`` (16.0 ps at the slow corner, 8.4 ps at the fast corner) off ahead of that copy, and the latest sink became ``u_table.head[54]`` at 339.2 ps in the step's own timing.
+The trims are set from placement estimates. Routed, a copy with one register far from it can come later than the rest: in run clean-03 ``u_table.entry[40].stored[30]``, 21.1 um from its copy ``clock_entry_40_gate_6_0_cell``, clocked at 350.1 ps at the slow corner, about 11 ps after every other sink. The last step of the ECO stage (``flow/eco_insertion.tcl``) therefore takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner with extracted parasitics, where func setup into its registers and enable keeps 5 ps after the trim's slow delay, and func and shift hold out of its registers keep 5 ps after the larger of its slow and fast delays. It leaves alone a copy that drives a clock cell, and a copy whose trim hangs on a shared net, since that net's new route would move every other copy on it. It then routes the trim's input net to the gate, and the func check after the route fails if the latest sink is over the 350 ps limit. In run clean-04 it took ``clock_trim_4901_cell`` (16.0 ps at the slow corner, 8.4 ps at the fast corner) off ahead of that copy, and the latest sink became ``u_table.head[54]`` at 339.2 ps in the step's own timing. In run fresh-06, the build of release 1.3, the latest sink read 337.5 ps before the step, so it took no trim off.
 
 Scan restitching
 ----------------
@@ -101,7 +101,7 @@ The trunk nets carry the non-default rule ``clock_trunk``, which triples the wid
 
 The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes every signal net and every trunk net again in each of its func rounds, with the same ranges. Its first rounds kept the trunk wires and routed the signal nets beside them, and the router held the new wires to a narrow wire's spacing from the wide trunk wires: run signoff-05 found 129 spacing markers on M6 and M7, each beside a trunk net. Routed in one session with the signal nets, the trunk had none (run eco-07).
 
-The ECO stage also edits the tree below the taps. Before each func round, a session at the typical corner lists every clock driver whose register clock pins read over 56 ps of slew, and the round mends each one ahead of its repairs. An entry gate copy is left alone. A buffer behind it would make its registers, which are among the latest sinks, later still, and sizing it up to ICGx5 made ``clock_entry_13_gate_8_1_cell`` worse in run fresh-03, from 60.6 to 69.2 ps once it was legalized 4.5 um away and routed (*Design review*, row K3). A buffer whose loads all lie more than 20 um from it moves to their centre. Run eco-07 moved ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` this way, and both clock port registers. A buffer with only some loads that far away gets a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for them, unless it clocks port registers, and any other driver is sized up. The round reports where each moved or resized clock cell lands after legalization, and fails if a new buffer leaves a load on its old net. Up to commit 9abfb3f the buffer was never inserted, because the stage escaped the load pins' names twice (*Design review*, row E1), so the layouts of releases 1.1 and 1.2 hold no ``eco_clock`` cell. From the second round on, ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold at D and SI have slack to give. Each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival or past 335 ps at the slow corner. The ceiling keeps a delayed flop clear of the latest sinks, since in run clean-04 a delayed ``u_table.head`` flop was the latest sink of the block at 339.2 ps. ``insert_buffer`` appends a number to the name given, so the release layout's two skew buffers are ``eco_skew_118777`` and ``eco_skew_218778``, on five ``u_table.head`` flops below ``clock_buffer_tap_8``. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
+The ECO stage also edits the tree below the taps. Before each func round, a session at the typical corner lists every clock driver whose register clock pins read over 56 ps of slew, and the round mends each one ahead of its repairs. An entry gate copy is left alone. A buffer behind it would make its registers, which are among the latest sinks, later still, and sizing it up to ICGx5 made ``clock_entry_13_gate_8_1_cell`` worse in run fresh-03, from 60.6 to 69.2 ps once it was legalized 4.5 um away and routed (*Design review*, row K3). A buffer whose loads all lie more than 20 um from it moves to their centre. Run eco-07 moved ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` this way, and both clock port registers. A buffer with only some loads that far away gets a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for them, unless it clocks port registers, and any other driver is sized up. The round reports where each moved or resized clock cell lands after legalization, and fails if a new buffer leaves a load on its old net. Up to commit 9abfb3f the buffer was never inserted, because the stage escaped the load pins' names twice (*Design review*, row E1), so the layouts of releases 1.1 and 1.2 hold no ``eco_clock`` cell. From the second round on, ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold at D and SI have slack to give. Each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival or past 335 ps at the slow corner. The ceiling keeps a delayed flop clear of the latest sinks, since in run clean-04 a delayed ``u_table.head`` flop was the latest sink of the block at 339.2 ps. ``insert_buffer`` appends a number to the name given, so release 1.2's layout has two skew buffers, ``eco_skew_118777`` and ``eco_skew_218778``, on five ``u_table.head`` flops below ``clock_buffer_tap_8``. Release 1.3's layout (run fresh-06) has none, and no ``eco_clock`` cell either, since its ECO stage stopped after the first round and its slew session found no driver over 56 ps. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
 
 Before routing, clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) in the stage and in the report. The platform default of 51 ohm/um is more than twice what the trunk and the upper leaf wires see.
 
@@ -347,9 +347,9 @@ The latest sink is a table register below ``clock_buffer_entry_tap_6``. The earl
 Latency for the neighbours
 ==========================
 
-The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report on run clean-04, the layout of release 1.2, in the own checks of its ``make signoff`` (commit d63c414). Release 1.1, the layout of run eco-10, had a mean of 304.9 ps at the slow corner and 198.0 ps at the fast corner, and release 1.0, the layout of run eco-01, 305.3 ps and 198.2 ps.
+The ``core_clk`` latency that the neighbours sharing the clock should use is the mean late arrival over the block's ``core_clk`` flops in func, at each corner, with extracted parasitics. The figures below come from the clock report on run fresh-06, the layout of release 1.3, in the own checks of its ``make signoff`` (commit 84d593d). Release 1.2, the layout of run clean-04, had a mean of 305.1 ps at the slow corner and 198.3 ps at the fast corner, release 1.1, the layout of run eco-10, 304.9 ps and 198.0 ps, and release 1.0, the layout of run eco-01, 305.3 ps and 198.2 ps.
 
-.. list-table:: core_clk arrival at the flops in func, run clean-04, extracted
+.. list-table:: core_clk arrival at the flops in func, run fresh-06, extracted
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -361,78 +361,78 @@ The ``core_clk`` latency that the neighbours sharing the clock should use is the
      - Skew (ps)
    * - slow, all
      - 12,669
-     - 305.1
-     - 271.9
-     - 339.2
-     - 67.3
+     - 304.3
+     - 269.1
+     - 337.5
+     - 68.4
    * - slow, read
      - 1,890
-     - 298.2
-     - 280.5
-     - 321.5
-     - 41.0
+     - 303.0
+     - 282.1
+     - 333.8
+     - 51.7
    * - slow, buffer
      - 7,298
-     - 312.7
-     - 291.6
-     - 339.2
-     - 47.7
+     - 307.7
+     - 295.1
+     - 337.5
+     - 42.4
    * - slow, write
      - 3,071
-     - 290.6
-     - 271.9
-     - 305.1
-     - 33.2
+     - 297.6
+     - 276.6
+     - 312.5
+     - 36.0
    * - slow, control
      - 288
-     - 306.0
-     - 281.9
-     - 313.1
+     - 293.3
+     - 269.1
+     - 300.3
      - 31.2
    * - slow, ungated
      - 122
-     - 314.8
-     - 307.2
-     - 323.4
-     - 16.2
+     - 312.5
+     - 304.4
+     - 321.8
+     - 17.3
    * - fast, all
      - 12,669
-     - 198.3
-     - 176.9
-     - 225.1
-     - 48.2
+     - 197.3
+     - 180.4
+     - 229.5
+     - 49.2
    * - fast, read
      - 1,890
-     - 197.3
-     - 183.6
-     - 216.7
-     - 33.1
+     - 202.3
+     - 184.8
+     - 229.5
+     - 44.7
    * - fast, buffer
      - 7,298
-     - 201.5
-     - 181.7
-     - 225.1
-     - 43.3
+     - 196.2
+     - 180.4
+     - 218.2
+     - 37.9
    * - fast, write
      - 3,071
-     - 189.7
-     - 176.9
-     - 202.0
-     - 25.1
+     - 196.6
+     - 181.8
+     - 207.3
+     - 25.5
    * - fast, control
      - 288
-     - 207.9
-     - 192.8
-     - 213.6
+     - 196.9
+     - 181.6
+     - 202.5
      - 20.9
    * - fast, ungated
      - 122
-     - 209.1
-     - 204.0
-     - 214.5
-     - 10.5
+     - 207.2
+     - 201.6
+     - 212.8
+     - 11.2
 
-Insertion is 339.2 ps at the slow corner against 350 ps, at ``u_table.head[54]`` below ``clock_buffer_entry_tap_6``, and 225.1 ps at the fast corner. The trunk spread is 22.1 ps and 18.2 ps, and the 2,412 port registers lie within 32.9 ps of the mean at the slow corner and 21.1 ps at the fast corner (worst ``u_wr_path.mc_wr_data[4]`` at both). In shift, ``scan_clk`` reaches the same tree 157.4 ps (slow) and 110.5 ps (fast) later than ``core_clk`` does in func, over the repeaters from the west edge; skew and spreads are the same, and the mgmt registers sit +14.2 ps (slow) and -12.7 ps (fast) from the core registers' mean. In func they sit 117.2 ps and 59.7 ps after it, which the mgmt budgets, counted from the mgmt tree's own mean, do not see. The report's per-tap lines are in ``build/ect/clock_report.txt`` after ``make own-checks``. Every clock pin meets 60 ps of slew at the typical corner in run clean-04 (59.1 ps); the SDC sets no clock slew limit, so the report prints the worst tree slew (190.9 ps at the input of ``clock_buffer_entry_tap_13_cell``) and holds it to none.
+Insertion is 337.5 ps at the slow corner against 350 ps, at ``u_table.entry[40].stored[30]`` below ``clock_buffer_entry_tap_6``, and 229.5 ps at the fast corner. The trunk spread is 14.4 ps and 6.2 ps, and the 2,412 port registers lie within 29.6 ps of the mean at the slow corner and 32.2 ps at the fast corner (worst ``u_ingress.line[240]`` at both). In shift, ``scan_clk`` reaches the same tree 166.9 ps (slow) and 117.3 ps (fast) later than ``core_clk`` does in func, over the repeaters from the west edge; skew and spreads are the same, and the mgmt registers sit +13.0 ps (slow) and -12.1 ps (fast) from the core registers' mean. In func they sit 118.1 ps and 60.9 ps after it, which the mgmt budgets, counted from the mgmt tree's own mean, do not see. The report's per-tap lines are in ``build/ect/clock_report.txt`` after ``make own-checks``. Every clock pin meets 60 ps of slew at the typical corner in run fresh-06 (53.4 ps at ``u_table.entry[85].stored[15]``); the SDC sets no clock slew limit, so the report prints the worst tree slew (160.7 ps at the input of ``clock_buffer_entry_tap_13_cell``) and holds it to none.
 
 Running the stage
 =================
@@ -454,7 +454,7 @@ To measure a database, run::
 Open items
 ==========
 
-* The routed figures above come from run clean-04, the layout of release 1.2, which runs clean-04 and release-1.2 sign off. Its build ran from committed files in a clean checkout over three make calls (*Release notes*, Release 1.2).
+* The routed figures above come from run fresh-06, the layout of release 1.3, which runs fresh-06 and release-1.3 sign off. Its build ran as one make call from an empty build folder (*Release notes*, release 1.3). A second build of the same commit from an empty build folder is run fresh-07.
 * The ECO stage trims the mgmt delay chain (``flow/eco_clock.tcl``) and repairs hold in shift, in its shift pass and again before the last round's route. In run eco-07 it added three chain buffers; the shift offsets of +15.1 ps and -11.9 ps pass on run eco-10, and every shift hold check passes in run signoff-07.
 * The SDC sets no ``set_max_transition -clock_path``, so the report prints the worst clock slew but holds it to no limit. Sign-off's electrical check holds the 320 ps Liberty limit, and its clock-pin slew check 60 ps at the typical corner.
 * The trims toggle whenever their branch is open. Moving the lag that all copies below one entry tap share into one chain ahead of that tap would save cells and power (*Design review*, row C4).

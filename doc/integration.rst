@@ -60,7 +60,7 @@ shift      1               1             Both root muxes pass ``scan_clk``. Rese
 
 The other two combinations are neither constrained nor timed. You must treat ``scan_mode`` as static and change it only under both resets (section Test mode), because the root muxes switch between running clocks and the shifted state is not a valid functional state.
 
-In func, ``core_clk`` passes a root mux and a root buffer to four regional clock gates and an ungated branch, and each of these drives a balanced spine of buffers along the strip. The insertion delay to each flop and macro clock pin must stay within 350 ps at the slow corner, to match the neighbours that share ``core_clk``. The latency to give those neighbours will be taken from the final routed run and given in *Clock trunk*, section Latency for the neighbours, which holds the placement estimate until then.
+In func, ``core_clk`` passes a root mux and a root buffer to four regional clock gates and an ungated branch, and each of these drives a balanced spine of buffers along the strip. The insertion delay to each flop and macro clock pin must stay within 350 ps at the slow corner, to match the neighbours that share ``core_clk``. The latency to give those neighbours is the mean late arrival at the block's ``core_clk`` flops with extracted parasitics, which *Clock trunk*, section Latency for the neighbours, gives for the layout of release 1.3 (run fresh-06, commit 84d593d): 304.3 ps at the slow corner and 197.3 ps at the fast corner. The table below is the placement estimate of run cts-14, kept for the mgmt and shift trees.
 
 ``mgmt_clk`` is asynchronous to ``core_clk``. It passes its own mux at the west end and a chain of delay buffers to a small tree for the 63 flops of the register port. The two domains meet only at the register handshake and at the reset synchronizers, and the constraints bound those crossings by one ``core_clk`` period without clock latency. The ``reg_*`` budgets count from the mgmt tree's own mean arrival, so the chain costs no slack in func. Note that the timing models carry the whole mgmt tree, chain included, into every ``reg_*`` arc.
 
@@ -175,7 +175,7 @@ The scan ports carry nothing in func, because ``scan_en`` holds all flops on D. 
 
 The constraints take the reference from the sign-off tool's ``at_mean_arrival`` procedure, which picks the clock pin of the register closest to the mean arrival once the tree is built. You therefore need the sign-off tool installed to read ``constraints/func.sdc`` and ``constraints/shift.sdc``.
 
-The budgets hold only while the port registers are clocked close to the mean. A register reached from an ``mc_*`` or ``d2d_*`` input, or reaching such an output, must be clocked within 35 ps of the mean arrival. *Clock trunk*, section Figures before routing, gives the estimate of run cts-14.
+The budgets hold only while the port registers are clocked close to the mean. A register reached from an ``mc_*`` or ``d2d_*`` input, or reaching such an output, must be clocked within 35 ps of the mean arrival. *Clock trunk*, section Figures before routing, gives the estimate of run cts-14. In the layout of release 1.3 (run fresh-06) the 2,412 port registers lie within 29.6 ps of the mean at the slow corner and 32.2 ps at the fast corner.
 
 In func both reset pins are bounded to their synchronizers by 909 ps with no hold check, and the register handshake by 909 ps in each direction, all without clock latency. In shift the resets and the ``core_clk`` and ``mgmt_clk`` pins are timed as data against ``scan_clk``, since the bypassed synchronizers pass the resets straight to the flops.
 
@@ -265,9 +265,9 @@ To see the check fail, add ``--break``. It then checks a copy of the views in wh
 Open items
 ==========
 
-* Release 1.2, run clean-04's layout, is signed off: ``make signoff`` (run clean-04) and ``signoff run --release`` on the same build (run release-1.2) both end with ``SIGNOFF PASS``, and every stage of the build ran from committed files in a clean checkout (*Release notes*, Release 1.2). Release 1.1, run eco-10's layout, was signed off too, but its ECO rounds were built by earlier commits and adopted. Release 1.0, the older layout of run eco-01, is not signed off.
+* Release 1.3, run fresh-06's layout at commit 84d593d, is signed off: one ``make signoff`` from an empty build folder (run fresh-06) and ``signoff run --release`` on the same build (run release-1.3) both end with ``SIGNOFF PASS`` (*Release notes*, release 1.3). Release 1.2, run clean-04's layout, was signed off in a build assembled over three make calls, and release 1.1, run eco-10's layout, was signed off with ECO rounds built by earlier commits and adopted. Release 1.0, the older layout of run eco-01, is not signed off.
 * The GDS of release 1.0 breaks DRC, LVS and the router's rules, because the ECO stage wrote its database after extraction had re-encoded the wires. Do not merge that GDS into a tape-out.
-* Small margins in release 1.2 (run clean-04): func setup +12.0 ps at the slow corner, hold +3.6 ps at the fast corner in both modes, port registers 32.9 ps from the mean against 35 ps, clock-pin slew 59.1 ps against 60 ps at the typical corner. A top that times the block flat should check hold at the port registers again, since +3.6 ps is what the block keeps on its own.
-* The ``core_clk`` latency for the neighbours comes from run clean-04 (*Clock trunk*, section Latency for the neighbours): 305.1 ps mean at the slow corner and 198.3 ps at the fast corner. In shift the mgmt registers sit +14.2 ps and -12.7 ps from the core registers' mean. Release 1.1 (run eco-10) had 304.9 ps and 198.0 ps, and release 1.0 (run eco-01) 305.3 ps and 198.2 ps.
+* Small margins in release 1.3 (run fresh-06): func setup +10.3 ps at the slow corner, hold +6.6 ps in func and +3.0 ps in shift at the fast corner, the latter from ``d2d_wr_data[76]`` to ``u_wr_path.in_data[76]``, and port registers 32.2 ps from the mean against 35 ps at the fast corner. Clock-pin slew is 53.4 ps against 60 ps at the typical corner. A top that times the block flat can read hold inside it a few ps worse than the block does alone, so it should check hold at the port registers again, since +3.0 ps is what the block keeps on its own.
+* The ``core_clk`` latency for the neighbours comes from run fresh-06 (*Clock trunk*, section Latency for the neighbours): 304.3 ps mean at the slow corner and 197.3 ps at the fast corner. In shift the mgmt registers sit +13.0 ps and -12.1 ps from the core registers' mean. Release 1.2 (run clean-04) had 305.1 ps and 198.3 ps, release 1.1 (run eco-10) 304.9 ps and 198.0 ps, and release 1.0 (run eco-01) 305.3 ps and 198.2 ps.
 * The constraints set no clock slew limit. Only sign-off's electrical and clock-pin checks hold the tree's slew.
 * In release 1.0 the clock trunk's non-default rule draws M6 and M7 wires at twice the minimum width, which breaks the kit's rules M6.W.3 and M7.W.3 at every short piece and jog of a trunk net. Since run cts-15 the rule draws three times the minimum width, and runs signoff-04 to signoff-07 found no marker in the deck's sampled windows.

@@ -1,8 +1,8 @@
 ==========================
-Ironwork-ECT release 1.2
+Ironwork-ECT release 1.3
 ==========================
 
-Release 1.2 hands over the layout of run clean-04, built from the RTL frozen at commit 9a17b81 by the flow at commit d63c414. It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` ended with ``SIGNOFF PASS`` and every own check passing (run clean-04), and ``signoff run signoff/ect.toml --release`` on the same build ended with ``SIGNOFF PASS ect: 28 passed`` (*Release 1.2* in the run records). Every stage of the build ran from committed files in one clean checkout, over three make calls: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views and the sign-off in run clean-04. Make reran in each call only the stages whose inputs had changed, and the inputs of every reused stage are those of commit d63c414.
+Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
 
 Contents
 ========
@@ -11,6 +11,130 @@ The views are built by ``make`` from a clean checkout into ``build/ect/views/``.
 
 Figures against the targets
 ===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.3 (run fresh-06)
+     - State
+   * - Read throughput per decoder
+     - at least 35.2 GB/s
+     - 70.41 GB/s, 2 decoders
+     - met
+   * - Write throughput
+     - at least 70.4 GB/s
+     - 70.41 GB/s
+     - met
+   * - Read latency without contention
+     - at most 10 cycles
+     - 5 cycles, in the bench and at the ports of the routed netlist
+     - met
+   * - Func setup, slow, typical and fast corner
+     - closed
+     - +10.3, +116.9 and +168.2 ps
+     - met
+   * - Hold and removal, both modes
+     - closed
+     - worst +3.0 ps (shift, fast corner); func +6.6 ps (fast corner)
+     - met
+   * - core_clk insertion delay
+     - at most 350 ps
+     - 337.5 ps slow, 229.5 ps fast
+     - met
+   * - core_clk skew
+     - at most 80 ps
+     - 68.4 ps slow, 49.2 ps fast
+     - met
+   * - Regional trunks
+     - within 30 ps
+     - 14.4 ps slow, 6.2 ps fast
+     - met
+   * - Port registers from the mean arrival
+     - within 35 ps
+     - 29.6 ps slow, 32.2 ps fast
+     - met
+   * - Gated share of core_clk flops
+     - at least 90%
+     - 99.0%
+     - met
+   * - SLVT share of cells
+     - at most 32%
+     - 16.6%
+     - met
+   * - Clock-pin slew, typical corner
+     - at most 60 ps
+     - 53.4 ps
+     - met
+   * - Scan chain length
+     - at most 1,000 flops
+     - 945 flops, 16 chains
+     - met
+   * - Die area
+     - at most 25,800 um2
+     - 25,761.1 um2
+     - met
+   * - Starting and final utilization
+     - 50% at the start
+     - 50.8% and 61.2% outside the macros and halos
+     - met
+   * - Static IR drop
+     - at most 2.5%
+     - 1.59% (11.2 mV)
+     - met
+   * - Power on the workload
+     - reported
+     - 126.8 mW
+     - reported
+   * - DRC, LVS, routing rules
+     - clean
+     - pass (DRC on the deck's 58 sampled windows of 288)
+     - met
+
+The figures come from run fresh-06's ``make signoff`` and its own checks, and the release run on the same build gave the same sign-off figures. Power and IR drop are estimates, because the macros' power is only what their typical Liberty states, and every path that touches a macro is timed on the macros' typical view at each corner.
+
+Open items
+==========
+
+Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
+
+* ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
+* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells, within both.
+
+Known weaknesses
+================
+
+* Small margins: hold +3.0 ps at the fast corner in shift, on ``d2d_wr_data[76]`` into ``u_wr_path.in_data[76]``, and +6.6 ps in func; func setup +10.3 ps at the slow corner; port registers 32.2 ps from the mean at the fast corner against 35 ps. A top that times the block flat can read hold inside it a few ps worse than the block does alone.
+* One build from an empty folder has signed off this commit. The detailed route is not known to repeat from one build to the next, so another build can end with other figures (*Release 1.3* in the run records, section Clean builds of this commit).
+* The ECO's first round read -51.1 ps of func setup after its route, and the threshold step closed it with 79 swaps to a lower threshold. The round's setup repair ends worse than it starts in its own view (run eco-13), so the rounds rely on the threshold step for setup.
+* Three branches of the ECO stage have never run in a clean build: the choice between two routed rounds, the last step's recovery from DRT-1231, and the slew mend's clock buffer in a routed round.
+* 178 entry gate copies still have a register more than 20 um away, where no copy of the same entry with room lies near it. Rows D1 to D4 of *Design review* (an unchecked name match, the SE source of a copy after a hand-off, a single greedy sweep and the report) stay open, so that the clock stage stays the one that run fresh-06 built.
+* DRC runs on a sample of 58 of the die's 288 windows, and no run covered every window of this layout.
+* The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. Equivalence of the final netlist with the synthesised one is proved for every output, register and macro input, with scan_en held at 0, and the scan outputs are not compared.
+* The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
+
+Changes since release 1.2
+=========================
+
+* Every routing step of the ECO stage recovers from DRT-1231 by one shared procedure (``flow/eco_route.tcl``): it clears the wires of the instances whose pins have no access point and routes again. One make call at commit c71bfd7 (run fresh-01) had stopped in the last step on DRT-1231, for want of such a recovery.
+* Each routed ECO round is extracted and timed in func and shift with its clock-pin slew at the typical corner. The next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins, or once a trial of the threshold step on a round that misses only setup would close it (``flow/eco_round_result.sh``, ``flow/eco_pick.py``). Every round repairs hold in shift before its route.
+* The clock stage hands a register that lies more than 20 um from its entry gate copy to a nearer copy of the same entry with room (run cts-17). Before the first ECO round the worst clock pin at the typical corner read 61.2 ps in runs fresh-03 and fresh-05 and 53.3 ps in run fresh-06, so the ECO's slew mend had nothing to do, and the latest sink came out at 337.5 ps, so the last step took no trim off.
+* The ECO's edit steps check that their edits took place, and the slew mend finds its load pins (*Design review*, row E1). ``make layout-picture`` draws the routed layout with the macros, the registers by clock region and the clock trunk.
+* The slow and fast views are written side by side, each in a session with only its own corner loaded, and the own checks run beside the sign-off run.
+
+Release 1.2
+===========
+
+Release 1.2 hands over the layout of run clean-04, built from the RTL frozen at commit 9a17b81 by the flow at commit d63c414. It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` ended with ``SIGNOFF PASS`` and every own check passing (run clean-04), and ``signoff run signoff/ect.toml --release`` on the same build ended with ``SIGNOFF PASS ect: 28 passed`` (*Release 1.2* in the run records). Every stage of the build ran from committed files in one clean checkout, over three make calls: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views and the sign-off in run clean-04. Make reran in each call only the stages whose inputs had changed, and the inputs of every reused stage are those of commit d63c414.
+
+Contents of 1.2
+---------------
+
+The views are built by ``make`` from a clean checkout into ``build/ect/views/``. *Integration*, section Views, lists each file, how it is rebuilt and which figures are estimates. The buffer and log macros are placed without layout in the GDS, because the kit ships none for them.
+
+Figures against the targets of 1.2
+----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -86,16 +210,16 @@ Figures against the targets
 
 The figures come from run clean-04's ``make signoff`` and its own checks. Power and IR drop are estimates, because the macros' power is only what their typical Liberty states, and every path that touches a macro is timed on the macros' typical view at each corner.
 
-Open items
-==========
+Open items of 1.2
+-----------------
 
 Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
 
 * ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
 * ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells, within both.
 
-Known weaknesses
-================
+Known weaknesses of 1.2
+-----------------------
 
 * Small margins: hold +3.6 ps at the fast corner in both modes, func setup +12.0 ps at the slow corner, port registers 32.9 ps from the mean against 35 ps, clock-pin slew 59.1 ps against 60 ps at the typical corner.
 * The build ran in three make calls over commits de706ac, b8a3e1e and d63c414, each reusing the stages whose inputs had not changed. No single make call has run from synthesis to sign-off.
@@ -106,8 +230,8 @@ Known weaknesses
 * The ECO's repairs estimate changed nets with twice the signal wire resistance, which reads paths on those nets up to about 40 ps worse than the route does; repair_timing then stops on them (RSZ-0062).
 * The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
 
-Changes since release 1.1
-=========================
+Changes in 1.2 since release 1.1
+--------------------------------
 
 * The ECO's last shift hold repair keeps its buffers off the nets of func setup paths under 50 ps (run eco-11), since a hold buffer on ``d2d_wr_valid`` cost 4.3 ps of setup in a build from synthesis (run clean-02).
 * A last ECO step (``flow/eco_insertion.tcl``) takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where setup and hold keep 5 ps after the trim's delay. In run clean-04 it took one trim off ahead of ``clock_entry_40_gate_6_0_cell``, and insertion fell from 350.1 to 339.2 ps.
@@ -231,7 +355,7 @@ Changes since release 1.0
 Release 1.0
 ===========
 
-Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and so did the release run on the same build, in which 23 checks passed and routing, DRC, LVS, slack, clocks and electrical failed (*Release 1.0* in the run records). Its open items are listed below. Use release 1.2 instead.
+Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and so did the release run on the same build, in which 23 checks passed and routing, DRC, LVS, slack, clocks and electrical failed (*Release 1.0* in the run records). Its open items are listed below. Use release 1.3 instead.
 
 Contents of 1.0
 ---------------

@@ -178,8 +178,9 @@ to 22:20 UTC and passed::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS ect: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The release documents (release notes, *Clock trunk* and *Integration*) are
-not yet brought to this build, so release 1.3 is not declared. No second clean build of this commit ran. The threshold trial
+This build is release 1.3 (``runs/release-1.3.rst``), and the release
+notes, *Clock trunk* and *Integration* give its figures. A second clean
+build of this commit is run fresh-07 (``runs/fresh-07.rst``). The threshold trial
 and the round skip ran for the first time here. The round choice between
 two routed rounds, the last step's DRT-1231 recovery and the slew mend's
 buffer insertion in a routed round did not run. The hold margin at the

@@ -788,3 +788,13 @@ reached, so the figure does not exist.
      - drc passed
      - 12,300 (cells)
      - ``fresh-06.rst``
+   * - release-1.3
+     - 84d593d
+     - ``signoff run --release`` on run fresh-06's build in the same clone: SIGNOFF PASS ect: 29 passed
+     - +10.3
+     - 0.0
+     - +3.0
+     - 0
+     - 0 judged in 58 windows
+     - 12,300 (cells)
+     - ``release-1.3.rst``

@@ -2,42 +2,46 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout of release 1.2: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture from run clean-05's database, which holds run clean-04's layout byte for byte](runs/pictures/clean-05-layout.png)
+![Routed layout of release 1.3: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture's script from run fresh-06's final database](runs/pictures/fresh-06-layout.png)
 
-Release 1.2 passed sign-off in a build assembled over three make calls on a kept route, and no single make call has yet rebuilt the block to a verdict. One `make signoff` from an empty build folder at commit c71bfd7 (run fresh-01) stopped in the last ECO step with DRT-1231, before any view, verdict or own check ([runs/fresh-01.rst](runs/fresh-01.rst)). Three more calls from an empty folder, each with the fixes that the one before had shown, were stopped before a verdict: run fresh-03 at commit 456d23c in its second ECO round, when a whole build was taking 7 to 8.5 hours ([runs/fresh-03.rst](runs/fresh-03.rst)), run fresh-04 in placement, to let a trial of the threshold step end the rounds ([runs/fresh-04.rst](runs/fresh-04.rst)), and run fresh-05 in its first ECO round, because one register 55.8 um from its entry gate copy held the clock-pin slew at 60.6 ps, which no round could change ([runs/fresh-05.rst](runs/fresh-05.rst)). Commit 84d593d hands such registers to a nearer copy of the same entry in the clock stage (run cts-17). One `make signoff SIGNOFF_ARGS=--record` from an empty build folder at that commit (run fresh-06) then rebuilt the block in 3 hours and 22 minutes, with one ECO round whose setup a trial of the threshold step closed, and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing: func setup +10.3 ps, hold +3.0 ps, clock-pin slew 53.4 ps and insertion 337.5 ps ([runs/fresh-06.rst](runs/fresh-06.rst)). Its figures are in `runs/signoff.csv`. `signoff run signoff/ect.toml --release` on the same build then passed with `SIGNOFF PASS ect: 29 passed`. The release documents are not yet brought to that build, so release 1.3 is not declared, and release 1.2 stays the released layout. Release 1.2 is run clean-04's layout, built from committed files in a clean checkout: synthesis through routing in run clean-01, the ECO's shift pass and three func rounds in run clean-03, and the last two ECO steps, the views, the sign-off run and the own checks in run clean-04 at commit d63c414. Make reran in each run only the stages whose inputs had changed. `make signoff SIGNOFF_ARGS=--record` in run clean-04 ended with `SIGNOFF PASS ect: 27 passed` and every own check passing ([runs/clean-04.rst](runs/clean-04.rst)), and `signoff run signoff/ect.toml --release` on the same build with `SIGNOFF PASS ect: 28 passed` (run release-1.2, [runs/release-1.2.rst](runs/release-1.2.rst)). The layout has the clock trunk drawn at three times the minimum width (run cts-15), setup repaired twice at global route (run route-04), and the ECO stage. Its shift pass and three func rounds work on parasitics extracted from the round before, and each round routes every signal net and the clock trunk again, with useful skew at a few capture flops from the second round on and hold repaired in shift once more before the last route, off the nets of func setup paths under 50 ps (run eco-11). A threshold step then swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire, and the last step takes the last trim off an entry gate copy whose registers clock after 340 ps at the slow corner (run clean-04). Run clean-05 rebuilt the last step with the fixes of commit a892970 into the same layout, byte for byte, and the same sign-off figures ([runs/clean-05.rst](runs/clean-05.rst)).
+Release 1.3 is signed off, and one make call rebuilt it from nothing. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads (run fresh-06), ran synthesis, floorplan, placement, scan, the clock tree, the route, the ECO stage, the views and the sign-off run in 3 hours and 22 minutes, and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)). `signoff run signoff/ect.toml --release` on the same build then passed with `SIGNOFF PASS ect: 29 passed` (run release-1.3, [runs/release-1.3.rst](runs/release-1.3.rst), which gives the time of each stage). `runs/signoff.csv` holds run fresh-06's figures. The ECO stage ran one func round there: its routed result missed setup alone (-51.1 ps), a trial of the threshold step on its extraction closed it (+10.3 ps with 79 swaps), so the other rounds did not run, and the last step found the latest sink at 337.5 ps and took no trim off. The release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
-Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The margins are thin (hold +3.6 ps at the fast corner, port registers 32.9 ps against 35 ps, clock-pin slew 59.1 ps against 60 ps), and the known weaknesses are listed in [doc/release_notes.rst](doc/release_notes.rst). Release 1.1 (run eco-10's layout at commit b78f691) was signed off too, but its ECO rounds were built by earlier commits and adopted.
+Five earlier calls from an empty build folder did not reach a verdict, and each gave the fix that the next one carries. Run fresh-01 at commit c71bfd7 stopped in the last ECO step with DRT-1231 ([runs/fresh-01.rst](runs/fresh-01.rst)); every ECO routing step now shares one recovery. Run fresh-02 was stopped in placement to take the fixes of a check of the ECO changes ([runs/fresh-02.rst](runs/fresh-02.rst)). Run fresh-03 at commit 456d23c was stopped in its second ECO round, when a whole build was taking 7 to 8.5 hours ([runs/fresh-03.rst](runs/fresh-03.rst)); the rounds now stop once a trial of the threshold step would close setup. Run fresh-04 was stopped in placement to take that trial ([runs/fresh-04.rst](runs/fresh-04.rst)), and run fresh-05 in its first ECO round, because one register 55.8 um from its entry gate copy held the clock-pin slew at 60.6 ps, which no round could change ([runs/fresh-05.rst](runs/fresh-05.rst)); commit 84d593d hands such registers to a nearer copy of the same entry in the clock stage (run cts-17). A second clean build of commit 84d593d is run fresh-07 ([runs/fresh-07.rst](runs/fresh-07.rst)).
+
+Release 1.2 (run clean-04's layout at commit d63c414) passed sign-off in a build assembled over three make calls on a kept route (runs clean-01, clean-03 and clean-04, [runs/release-1.2.rst](runs/release-1.2.rst)). Release 1.1 (run eco-10's layout at commit b78f691) was signed off too, but its ECO rounds were built by earlier commits and adopted.
+
+Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), only one build from an empty folder has signed off this commit, and the known weaknesses are listed in the release notes.
 
 ## Targets and results
 
-The figures of this page come from run clean-04 (commit d63c414), the build of release 1.2: its sign-off run, its own checks and run release-1.2 on the same build. `runs/signoff.csv` holds run fresh-06's figures, which `--record` wrote. The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this page come from run fresh-06 (commit 84d593d), the build of release 1.3: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | clean-04, `test=workload` | met |
-| Write throughput | at least 70.4 GB/s | 70.41 GB/s | clean-04, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | clean-04 (`scripts/read_latency.py`) | met |
-| Setup, both modes | closed | func +12.0 ps at the slow corner, +114.3 ps typical, +165.7 ps fast; shift +5,792.6 ps slow | clean-04 | met |
-| Hold, both modes | closed | every hold and removal check passes at every corner; worst +3.6 ps (fast, both modes) | clean-04 | met |
-| core_clk insertion delay | at most 350 ps | 339.2 ps slow, 225.1 ps fast, extracted | clean-04 (`scripts/clock_report.tcl`) | met |
-| core_clk skew | at most 80 ps | 67.3 ps slow, 48.2 ps fast | clean-04 | met |
-| Regional trunks within 30 ps | 30 ps | 22.1 ps slow, 18.2 ps fast | clean-04 | met |
-| Port registers from the mean arrival | 35 ps | 32.9 ps slow, 21.1 ps fast | clean-04 | met |
-| Mgmt tree from the core mean in shift | 35 ps | +14.2 ps slow, -12.7 ps fast | clean-04 | met |
-| core_clk flops behind a regional gate | at least 90% | 99.0% | clean-04 | met |
-| SLVT share of cells | at most 32% | 16.2% | clean-04 | met |
-| Clock-pin slew, typical corner | at most 60 ps | 59.1 ps, no pin over | clean-04 | met |
-| Slew, all pins | at most 320 ps | no pin over | clean-04 | met |
-| Die area | at most 25,800 um2 | 25,761.1 um2 | clean-04 | met |
-| Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | clean-04 (`scripts/check_floorplan.tcl`) | met |
-| Final utilization | no limit | 61.0% outside the macros and halos | clean-04 (`scripts/utilization.tcl`) | reported |
-| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | clean-04 | met (estimate, macros by their stated power) |
-| Power, workload | reported | 126.4 mW | clean-04 | reported (estimate) |
-| LVS | clean | pass | clean-04 | met |
-| DRC and routing rules | no error beyond a stock block's | DRC: 0 judged markers in 58 of 288 windows; router rules: pass | clean-04 | met (DRC on the sampled windows) |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | clean-04 (`scripts/scan_shift.py`) | met |
-| Mutants caught | 85% and 70% | 100% and 100% | clean-04 | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | clean-04 | met |
+| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | fresh-06, `test=workload` | met |
+| Write throughput | at least 70.4 GB/s | 70.41 GB/s | fresh-06, `test=workload` | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | fresh-06 (`scripts/read_latency.py`) | met |
+| Setup, both modes | closed | func +10.3 ps at the slow corner, +116.9 ps typical, +168.2 ps fast; shift +5,676.3 ps slow | fresh-06 | met |
+| Hold, both modes | closed | every hold and removal check passes at every corner; worst +3.0 ps (fast, shift), func +6.6 ps (fast) | fresh-06 | met |
+| core_clk insertion delay | at most 350 ps | 337.5 ps slow, 229.5 ps fast, extracted | fresh-06 (`scripts/clock_report.tcl`) | met |
+| core_clk skew | at most 80 ps | 68.4 ps slow, 49.2 ps fast | fresh-06 | met |
+| Regional trunks within 30 ps | 30 ps | 14.4 ps slow, 6.2 ps fast | fresh-06 | met |
+| Port registers from the mean arrival | 35 ps | 29.6 ps slow, 32.2 ps fast | fresh-06 | met |
+| Mgmt tree from the core mean in shift | 35 ps | +13.0 ps slow, -12.1 ps fast | fresh-06 | met |
+| core_clk flops behind a regional gate | at least 90% | 99.0% | fresh-06 | met |
+| SLVT share of cells | at most 32% | 16.6% | fresh-06 | met |
+| Clock-pin slew, typical corner | at most 60 ps | 53.4 ps, no pin over | fresh-06 | met |
+| Slew, all pins | at most 320 ps | no pin over; worst 317.5 ps at the fast corner | fresh-06 | met |
+| Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-06 | met |
+| Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-06 (`scripts/check_floorplan.tcl`) | met |
+| Final utilization | no limit | 61.2% outside the macros and halos | fresh-06 (`scripts/utilization.tcl`) | reported |
+| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | fresh-06 | met (estimate, macros by their stated power) |
+| Power, workload | reported | 126.8 mW | fresh-06 | reported (estimate) |
+| LVS | clean | pass | fresh-06 | met |
+| DRC and routing rules | no error beyond a stock block's | DRC: 0 judged markers in 58 of 288 windows; router rules: pass | fresh-06 | met (DRC on the sampled windows) |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | fresh-06 (`scripts/scan_shift.py`) | met |
+| Mutants caught | 85% and 70% | 100% and 100% | fresh-06 | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | fresh-06 | met |
 
 ## Using the repository
 
