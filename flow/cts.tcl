@@ -168,7 +168,9 @@ set root_net [$block findNet [get_full_name [get_nets -of_objects $root_pin]]]
 set mux [odb_inst $root_mux]
 set gates {}
 foreach cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $root_pin] -filter "direction == input"] -filter "ref_name =~ ICG*"] {
-  regexp {^u_gate_([a-z]+)} [get_full_name $cell] -> region
+  if {![regexp {^u_gate_([a-z]+)} [get_full_name $cell] -> region]} {
+    error "cts: regional gate [get_full_name $cell] names no region"
+  }
   dict set gates $region [odb_inst $cell]
 }
 set entry_gates {}
@@ -201,8 +203,10 @@ foreach gate $entry_gates {
 # spread over 130 to 240 um of the table, and one gate with a tree below it
 # made them up to 100 ps late. Copies of up to 24 registers over the strip's
 # height gave 86.7 ps of clock slew at the typical corner (run signoff-01),
-# against 60 ps. Each copy takes SE from the scan_en leaf of one of its
-# registers, since the original gates share a few leaves.
+# against 60 ps. Each copy takes SE from the scan_en leaf of its lowest
+# register, since the original gates share a few leaves. The hand-off below
+# can move that register to another copy, and a copy can then serve
+# registers of two slices.
 set slice_width [expr {($core_east - $core_west) / (1 << $spine_levels)}]
 set group_size 8
 set gate_copies {}
@@ -210,7 +214,9 @@ set entry_copies {}
 set copy_members {}
 set copy_centres {}
 foreach gate $entry_gates {
-  regexp {entry\\?\[(\d+)\\?\]} [$gate getName] -> entry
+  if {![regexp {entry\\?\[(\d+)\\?\]} [$gate getName] -> entry]} {
+    error "cts: entry gate [$gate getName] names no table entry"
+  }
   set gated [[$gate findITerm GCLK] getNet]
   set by_slice {}
   foreach iterm [loads_of $gated] {
@@ -253,7 +259,7 @@ foreach gate $entry_gates {
     set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
     place_at $copy $x $y
     lappend gate_copies $copy
-    dict lappend entry_copies $entry $copy
+    dict lappend entry_copies [$gate getName] $copy
     dict set copy_members $copy $members
     dict set copy_centres $copy [list $x $y]
     set copy ""
@@ -263,14 +269,17 @@ puts "entry gates: [llength $entry_gates] cloned into [llength $gate_copies] by 
 set entry_gates $gate_copies
 
 # Hand a register that lies far from its copy to the nearest other copy of
-# the same entry with room. Groups cut by height alone left a register 55.8 um
-# below the other six of clock_entry_13_gate_8_1 in run fresh-03, where it read
-# 60.6 ps of clock slew at the typical corner once routed, against 60 ps, and
-# copy 8_0 of that entry lay 13 um from it.
+# the same entry gate with room. Groups cut by height alone left
+# u_table.entry[13].stored[22] 55.4 um from the centre of
+# clock_entry_13_gate_8_1 and about 48 um below its six other registers in
+# run fresh-03, where it read 60.6 ps of clock slew at the typical corner once
+# routed, against 60 ps, the worst clock pin that the ECO stage cannot mend;
+# copy 8_0 of that entry lay 12.2 um from it. The copies are keyed by their
+# original gate, whose ENA net they all share, so a register keeps its enable.
 set copy_reach 20.0
 set handed 0
 set touched {}
-dict for {entry copies} $entry_copies {
+dict for {original copies} $entry_copies {
   foreach copy $copies {
     lassign [dict get $copy_centres $copy] cx cy
     foreach member [dict get $copy_members $copy] {
@@ -305,8 +314,6 @@ dict for {entry copies} $entry_copies {
       dict set touched $copy 1
       dict set touched $nearest 1
       incr handed
-      puts [format "entry gates: %s from %s (%.1f um) to %s (%.1f um)" [[$iterm getInst] getName] \
-        [$copy getName] [expr {abs($x - $cx) + abs($y - $cy)}] [$nearest getName] $nearest_distance]
     }
   }
 }
@@ -320,17 +327,28 @@ foreach copy [dict keys $touched] {
   dict set copy_centres $copy [list $x $y]
 }
 
-# Report the farthest register from its copy
+# Report the registers moved and those still beyond the reach of their copy
 set farthest 0.0
+set beyond 0
+set beyond_copies 0
 dict for {copy members} $copy_members {
   lassign [dict get $copy_centres $copy] cx cy
+  set far 0
   foreach member $members {
     lassign $member iterm x y
-    set farthest [expr {max($farthest, abs($x - $cx) + abs($y - $cy))}]
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $copy_reach} {
+      incr far
+    }
+  }
+  incr beyond $far
+  if {$far > 0} {
+    incr beyond_copies
   }
 }
-puts [format "entry gates: %d registers handed to a nearer copy, farthest register now %.1f um from its copy" \
-  $handed $farthest]
+puts [format "entry gates: %d registers handed to a nearer copy; %d registers of %d copies still lie more than %.0f um from their copy, the farthest %.1f um" \
+  $handed $beyond $beyond_copies $copy_reach $farthest]
 
 # Place the root mux under core_clk and the root buffer above the trunk
 set pin_box [[$block findBTerm core_clk] getBBox]
