@@ -378,32 +378,32 @@ Rows D1 to D7 come from checking commit 84d593d, which hands a register far from
      - The copies are grouped by an entry number parsed from the original gate's name, and the ``regexp`` result is not checked. A gate whose name does not match keeps the previous gate's ``entry``, its copies join that entry's list, and the hand-off can then move a register onto a copy with another enable. Nothing compares the two copies' ENA before the move. Today's netlist is not affected (D7).
      - minor
      - Key the copies by the original gate instance, stop with an error when the name does not match, and check that both copies share the ENA net before a register moves.
-     - Open. The netlist of this layout is not affected (row D7). The stage is left as it is until run fresh-06, which builds commit 84d593d from an empty folder, has given its verdict, so that the repository's flow stays the one that this build runs.
+     - Fixed in commit 3ca7c52: the copies are keyed by their original gate, whose ENA net they all share, so no register can move to a copy with another enable, and the stage stops with an error on an entry gate or a regional gate whose name does not match (each seen to fail on a database with one such gate renamed, run cts-18). The clock stage writes the same database, byte for byte, as run fresh-06's (run cts-18).
    * - D2
      - A copy takes SE from the scan_en leaf of its lowest register before the hand-off, and that register can be handed away. In run cts-17, 70 copies take SE from a leaf that none of their registers uses (none in run fresh-03). The leaf still carries ``scan_en``, so shift still forces every copy on, but the SE wire can reach a register more than 20 um away, and the stage comment and *Clock trunk*, section Entry gates, no longer hold.
      - minor
      - Connect SE after the hand-off, from a register that the copy keeps.
-     - Open. The netlist of this layout is not affected (row D7). The stage is left as it is until run fresh-06, which builds commit 84d593d from an empty folder, has given its verdict, so that the repository's flow stays the one that this build runs.
+     - Open. Connecting SE after the hand-off changes the netlist of 70 copies, and the repository's clock stage keeps the netlist of release 1.3 (runs fresh-06 and fresh-07) until a build from an empty folder can check such a change. The netlist of this layout is not affected otherwise (row D7).
    * - D3
      - The reach test and the search for the nearest copy use the centres of the clone step, and the copies are centred again only at the end. A copy that receives a register moves toward it, so its own registers can end up more than 20 um away, and a copy that has lost registers is still judged by its old centre. The pass is a single greedy sweep in the order of the gate's loads. After it, 178 copies still have a register more than 20 um from the placed copy (267 in run fresh-03), the farthest at 42.8 um. How many of these the re-centring caused was not checked. The run record cts-17 calls the 178 registers, but the measurement counts copies.
      - minor
      - Centre both copies again after each move and repeat the sweep until no register moves. Correct the run record.
-     - The run record cts-17 is corrected. The repeated sweep is open, for the reason of row D1.
+     - The run record cts-17 is corrected. The repeated sweep is open, for the reason of row D2: it would change the netlist. The stage now counts the registers still beyond the reach from the copies' centres before legalization: 299 registers of 166 copies in run cts-18, the farthest 42.8 um.
    * - D4
      - The pass prints one line per moved register (192 lines, with escaped names) and then only the farthest distance. The count of registers still beyond the 20 um reach, which is the figure that tells you whether the pass worked, is not printed.
      - minor
      - Print the count moved and the count still beyond the reach, and leave the per-register lines out.
-     - Open, for the reason of row D1.
+     - Fixed in commit 3ca7c52: the stage prints one line with the registers moved (192 in run cts-18) and the registers and copies still beyond the reach (299 and 166), and no line per register.
    * - D5
      - In run cts-17, 143 registers hang below an entry tap of another slice (none in run fresh-03), and at least 98 of the 192 moves go between copies named for different slices. One copy changed its tap after re-centring (``clock_buffer_entry_tap_11`` 102 sinks against 101, ``clock_buffer_entry_tap_12`` 78 against 79). The plan places only the loads of a regional gate by slice, and each copy is trimmed on its own mean, so no rule breaks. However, the comment above the clone step, *Clock trunk*, section Entry gates, and the copy names ``clock_entry_E_gate_S_P`` still say that a copy serves one slice, and rows E1 and K3 still say that the clock stage fix is not made.
      - minor
      - Describe the hand-off, the copies that serve two slices and the SE source in *Clock trunk*, and bring rows E1 and K3 up to date.
-     - *Clock trunk*, section Entry gates, now describes the hand-off, the copies that serve two slices and the SE source, and rows E1 and K3 name the change. The stage comment is open, for the reason of row D1.
+     - *Clock trunk*, section Entry gates, now describes the hand-off, the copies that serve two slices and the SE source, and rows E1 and K3 name the change. The stage comment now says that the hand-off can move a copy's SE source away and that a copy can serve two slices (commit 3ca7c52).
    * - D6
      - The commit message says that ``u_table.entry[13].stored[22]`` was the block's worst clock pin in every routed build, at 60.6 ps in runs fresh-03 and fresh-05. In both runs the routed slew list has a load of ``clkbuf_3_3_0_clock_read_tap_6`` worse, at 61.2 ps. The register was the worst pin that the ECO cannot mend. The message and the code comment put the register 55.8 um below the other six, while row E1 gives 55.8 um from the copy and about 48 um below the six, and the stage reads 55.4 um from the copy's centre. "No cell added" holds for the pass, but the trims rose from 5,001 to 5,002. The other figures match the logs: 192 moved, 12.2 um to copy 8_0, 48.4 to 17.5 ps (typical) and 61.3 to 24.6 ps (slow) at the register, worst slow pin 61.3 to 53.2 ps, setup +0.1 ps (+0.6), hold +9.8 ps (+9.9) and 7,290 hold buffers (7,327).
      - minor
      - Correct the code comment and state the figures this way in the run record.
-     - The run record cts-17 states the figures this way. The commit message stays as it is, and the code comment is open, for the reason of row D1.
+     - The run record cts-17 states the figures this way. The commit message stays as it is. The code comment gives the figures this way since commit 3ca7c52.
    * - D7
      - Checked and found to hold. In both databases every one of the 7,168 table registers sits on a copy whose ENA traces through buffers to its own entry's enable driver, and the 128 entries have 128 distinct drivers. Exactly 192 registers changed copies, as the log says. Every copy drives 1 to 8 registers, and its CLK traces through trims and its entry tap to ``u_gate_buffer.entry_icg``. No gate is added (1,360 clock gates in both), and no register leaves the buffer region's gate, so the gated share cannot change. The loops iterate over copies of the dictionaries, so changing ``copy_members`` inside them is safe, and a register moves at most once. Restitching reads each flop's clock net from the database after the hand-off (2,528 links between clock nets against 2,549, 1,666 SI hold buffers against 1,679). At the slow corner the latest register is 318.8 ps (319.8 ps), the earliest 239.1 ps in both and the mean 303.0 ps (303.1 ps). The latest fast-corner register is 216.1 ps (216.2 ps), the trim target is 310.7 ps in both, and the measured hold at the fast corner is 9.6 ps (7.8 ps). The setup path at +0.1 ps ends at ``u_table.head[26]`` and involves no moved register.
      - none

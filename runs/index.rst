@@ -798,3 +798,13 @@ reached, so the figure does not exist.
      - 0 judged in 58 windows
      - 12,300 (cells)
      - ``release-1.3.rst``
+   * - cts-18
+     - 3ca7c52
+     - clock stage only, rows D1 and D4: the same ``4_cts.odb`` as run fresh-06's, byte for byte; each name check seen to fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``cts-18.rst``
