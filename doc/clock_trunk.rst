@@ -454,7 +454,7 @@ To measure a database, run::
 Open items
 ==========
 
-* The routed figures above come from run fresh-06, the layout of release 1.3, which runs fresh-06 and release-1.3 sign off. Its build ran as one make call from an empty build folder (*Release notes*, release 1.3). A second build of the same commit from an empty build folder is run fresh-07.
+* The routed figures above come from run fresh-06, the layout of release 1.3, which runs fresh-06 and release-1.3 sign off. Its build ran as one make call from an empty build folder (*Release notes*, release 1.3). A second build of the same commit from an empty build folder (run fresh-07) gave the same layout, byte for byte.
 * The ECO stage trims the mgmt delay chain (``flow/eco_clock.tcl``) and repairs hold in shift, in its shift pass and again before the last round's route. In run eco-07 it added three chain buffers; the shift offsets of +15.1 ps and -11.9 ps pass on run eco-10, and every shift hold check passes in run signoff-07.
 * The SDC sets no ``set_max_transition -clock_path``, so the report prints the worst clock slew but holds it to no limit. Sign-off's electrical check holds the 320 ps Liberty limit, and its clock-pin slew check 60 ps at the typical corner.
 * The trims toggle whenever their branch is open. Moving the lag that all copies below one entry tap share into one chain ahead of that tap would save cells and power (*Design review*, row C4).

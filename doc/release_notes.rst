@@ -2,7 +2,7 @@
 Ironwork-ECT release 1.3
 ==========================
 
-Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
+Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). A second such build of the same commit (run fresh-07) gave the same layout, byte for byte, and the same verdict. ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
 
 Contents
 ========
@@ -106,7 +106,7 @@ Known weaknesses
 ================
 
 * Small margins: hold +3.0 ps at the fast corner in shift, on ``d2d_wr_data[76]`` into ``u_wr_path.in_data[76]``, and +6.6 ps in func; func setup +10.3 ps at the slow corner; port registers 32.2 ps from the mean at the fast corner against 35 ps. A top that times the block flat can read hold inside it a few ps worse than the block does alone.
-* One build from an empty folder has signed off this commit. The detailed route is not known to repeat from one build to the next, so another build can end with other figures (*Release 1.3* in the run records, section Clean builds of this commit).
+* Two builds from an empty folder have signed off this commit, and both gave the same layout, byte for byte (runs fresh-06 and fresh-07), on 14 threads. A build on another thread count, another machine or other tool versions has not run, and its detailed route may differ; the ECO's margins then decide whether it signs off (*Release 1.3* in the run records, section Clean builds of this commit).
 * The ECO's first round read -51.1 ps of func setup after its route, and the threshold step closed it with 79 swaps to a lower threshold. The round's setup repair ends worse than it starts in its own view (run eco-13), so the rounds rely on the threshold step for setup.
 * Three branches of the ECO stage have never run in a clean build: the choice between two routed rounds, the last step's recovery from DRT-1231, and the slew mend's clock buffer in a routed round.
 * 178 entry gate copies still have a register more than 20 um away, where no copy of the same entry with room lies near it. Rows D2 and D3 of *Design review* (the SE source of a copy after a hand-off, and a single greedy sweep) stay open, since each would change the netlist. Rows D1 and D4 (an unchecked name match and the report) are fixed after the release in commit 3ca7c52, whose clock stage writes the same database, byte for byte (run cts-18).

@@ -808,3 +808,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``cts-18.rst``
+   * - fresh-07
+     - 84d593d
+     - a second ``make signoff`` from an empty build folder: SIGNOFF PASS and every own check in 3 h 22 min, every stage's database equal to run fresh-06's byte for byte
+     - +10.3
+     - 0.0
+     - +3.0
+     - 0
+     - drc passed
+     - 12,300 (cells)
+     - ``fresh-07.rst``

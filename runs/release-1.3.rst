@@ -129,7 +129,7 @@ changed). The release run's figures equal run fresh-06's:
 Clean builds of this commit
 ---------------------------
 
-Six builds have started from an empty build folder since release 1.2,
+Seven builds have started from an empty build folder since release 1.2,
 each with one ``make signoff`` in a fresh clone beside the lock:
 
 .. list-table::
@@ -157,9 +157,16 @@ each with one ``make signoff`` in a fresh clone beside the lock:
    * - fresh-06
      - 84d593d
      - ``SIGNOFF PASS`` and every own check, the release build
+   * - fresh-07
+     - 84d593d
+     - ``SIGNOFF PASS`` and every own check, the same layout byte for byte
 
-A second clean build of commit 84d593d, run fresh-07, is recorded in
-``runs/fresh-07.rst``.
+A second clean build of commit 84d593d, run fresh-07 (``runs/fresh-07.rst``),
+also ended with ``SIGNOFF PASS ect: 28 passed`` and every own check
+passing, in 3 hours and 22 minutes. Every database that its stages wrote
+equals run fresh-06's byte for byte, its GDS and SPEF differ only in their
+date stamps, and its ``runs/signoff.csv`` equals the committed one. So two
+clean builds of this commit ran, and both gave this layout.
 
 What stays open
 ---------------
