@@ -214,3 +214,15 @@ minutes::
   PASS  sdc          22 of 22 items passed, 112 s
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-18 on a fresh clone of commit f64c957 (the clock stage name checks of
+commit 3ca7c52 and the release 1.3 documents), with an empty HOME and the
+default thread count, beside four DRC draws on 2 threads each, passed in 9
+minutes::
+
+  PASS  design       14 of 14 items passed, 16 s
+  PASS  bench        13 of 13 items passed, 73 s
+  PASS  mutants      2 of 2 items passed, 155 s
+  PASS  sdc          22 of 22 items passed, 135 s
+  check_floorplan: pass
+  ci: passed in 9 minutes

@@ -818,3 +818,13 @@ reached, so the figure does not exist.
      - drc passed
      - 12,300 (cells)
      - ``fresh-07.rst``
+   * - ci-18
+     - f64c957
+     - CI on a fresh clone with an empty HOME, passed in 9 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
