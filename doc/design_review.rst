@@ -328,12 +328,12 @@ Rows K1 to K9 come from checking the ECO changes of commit 9abfb3f (the round ch
      - Sizing up clock drivers repeats what run eco-03 recorded: two drivers sized up there read 71.6 and 72.3 ps after legalization and routing. The size ladder went on to ICGx5p33DC, more than twice as wide as ICGx4, and the round choice counted drivers over 56 ps but not the worst slew.
      - serious
      - Stop the gate ladder at ICGx5, report where resized clock cells land, and carry the worst typical clock-pin slew into the round result.
-     - Commit 456d23c stopped the ladder at ICGx5, reported where resized clock cells land and ranked a round over 60 ps below any other, but sizing up still made it worse: in run fresh-03 the legalizer moved ``clock_entry_13_gate_8_1_cell`` 4.5 um when it became ICGx5, and its worst clock pin went from 60.6 to 69.2 ps at the typical corner once routed. The mend now leaves entry gate copies alone, as the layouts of releases 1.1 and 1.2 in effect did (59.1 ps in run clean-04), and the rounds stop on a worst clock pin of 59 ps rather than on the mend's 56 ps target. No build has run with this change. Sizing up a buffer is still allowed. The lasting fix is the split of row E1, and commit 84d593d now hands the register behind that copy to a nearer copy of its entry in the clock stage (run cts-17).
+     - Commit 456d23c stopped the ladder at ICGx5, reported where resized clock cells land and ranked a round over 60 ps below any other, but sizing up still made it worse: in run fresh-03 the legalizer moved ``clock_entry_13_gate_8_1_cell`` 4.5 um when it became ICGx5, and its worst clock pin went from 60.6 to 69.2 ps at the typical corner once routed. The mend now leaves entry gate copies alone, as the layouts of releases 1.1 and 1.2 in effect did (59.1 ps in run clean-04), and the rounds stop on a worst clock pin of 59 ps rather than on the mend's 56 ps target. Runs fresh-06 and fresh-07 ran with this change and the hand-off of commit 84d593d: the slew session found no driver over 56 ps (worst 53.3 ps), so the mend did nothing, and the routed round read 53.4 ps. Sizing up a buffer is still allowed. The lasting fix is the split of row E1, and commit 84d593d now hands the register behind that copy to a nearer copy of its entry in the clock stage (run cts-17).
    * - K4
      - Sizing up a buffer ahead of port registers has no bound. ``u_wr_path.mc_wr_data[4]`` is 32.9 ps from the mean against 35 ps (run clean-04), so a faster write leaf buffer could break the budget.
      - minor
      - Skip the sizing ahead of port registers, or bound it by their offset from the mean.
-     - Open. The clock report's port register check covers it.
+     - Open. The clock report's port register check covers it. In release 1.3 (run fresh-06) the worst port register is ``u_ingress.line[240]`` at 32.2 ps from the mean at the fast corner, and no clock cell was sized up there.
    * - K5
      - The clock buffer insertion, which now works, has no insertion bound, and the latest sink was already at 346.9 ps in run fresh-01.
      - minor
@@ -343,7 +343,7 @@ Rows K1 to K9 come from checking the ECO changes of commit 9abfb3f (the round ch
      - The margins at which the rounds stop are read at the slow and fast corners only, while sign-off also times hold at the typical corner, where run signoff-02 missed by 1.9 ps. Stopping after round 1 skips round 3's shift hold repair with its 8 ps margin.
      - minor
      - Add the typical corner to the round result, or ask for more hold before skipping round 3.
-     - Open. Sign-off's hold items cover it.
+     - Partly fixed in commit f58bde8: every round repairs shift hold before its route, so stopping after round 1 no longer skips it. The typical corner is still not read; sign-off's hold items cover it, and in release 1.3 (run fresh-06) typical hold is +15.8 ps in func and +11.7 ps in shift.
    * - K7
      - The skew step checked its new net by name, and ``eco_skew_net_11*`` also matches buffer 1's net ``eco_skew_net_118777``.
      - note
