@@ -110,7 +110,7 @@ Known weaknesses
 * The ECO's first round read -51.1 ps of func setup after its route, and the threshold step closed it with 79 swaps to a lower threshold. The round's setup repair ends worse than it starts in its own view (run eco-13), so the rounds rely on the threshold step for setup.
 * Three branches of the ECO stage have never run in a clean build: the choice between two routed rounds, the last step's recovery from DRT-1231, and the slew mend's clock buffer in a routed round.
 * 178 entry gate copies still have a register more than 20 um away, where no copy of the same entry with room lies near it. Rows D2 and D3 of *Design review* (the SE source of a copy after a hand-off, and a single greedy sweep) stay open, since each would change the netlist. Rows D1 and D4 (an unchecked name match and the report) are fixed after the release in commit 3ca7c52, whose clock stage writes the same database, byte for byte (run cts-18).
-* DRC runs on a sample of 58 of the die's 288 windows, and no run covered every window of this layout.
+* DRC runs on a sample of 58 of the die's 288 windows. Besides the release run's draw, four more draws on the same build (``--only drc --seed 2`` to ``5``, run drc-02) found 0 judged markers each; the draws may overlap, and no run is known to have covered every window.
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. Equivalence of the final netlist with the synthesised one is proved for every output, register and macro input, with scan_en held at 0, and the scan outputs are not compared.
 * The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
 

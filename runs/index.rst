@@ -828,3 +828,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - drc-02
+     - 84d593d
+     - four more DRC draws (seeds 2 to 5) on the release 1.3 build: each 0 judged markers in 58 windows
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 judged in each draw
+     - \-
+     - ``release-1.3.rst``

@@ -168,6 +168,25 @@ equals run fresh-06's byte for byte, its GDS and SPEF differ only in their
 date stamps, and its ``runs/signoff.csv`` equals the committed one. So two
 clean builds of this commit ran, and both gave this layout.
 
+More DRC draws (run drc-02)
+---------------------------
+
+The deck runs on 58 of the die's 288 windows, drawn by a seed. Four more
+draws ran on the release build, in the same clone, side by side on 2
+threads each, from 01:52 to 02:19 UTC:
+``signoff run signoff/ect.toml --only drc --seed N -j 2 --out
+build/signoff-drc-seedN`` for N = 2 to 5. Each passed with 0 judged
+markers::
+
+  seed 2: PASS  drc  3 of 3 items passed, 1570 s  (31,845 markers in 15 rules that stock blocks break too)
+  seed 3: PASS  drc  3 of 3 items passed, 1553 s  (31,068 markers in 15 such rules)
+  seed 4: PASS  drc  3 of 3 items passed, 1620 s  (31,787 markers in 16 such rules)
+  seed 5: PASS  drc  3 of 3 items passed, 1600 s  (31,529 markers in 14 such rules)
+
+With the release run's draw that makes five draws of 58 windows. The draws
+may overlap, and how many distinct windows they cover was not counted, so
+no run is known to have covered every window of this layout.
+
 What stays open
 ---------------
 
