@@ -4,7 +4,7 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 ![Routed layout of release 1.3: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture's script from run fresh-06's final database](runs/pictures/fresh-06-layout.png)
 
-Release 1.3 is signed off, and one make call rebuilt it from nothing. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads (run fresh-06), ran synthesis, floorplan, placement, scan, the clock tree, the route, the ECO stage, the views and the sign-off run in 3 hours and 22 minutes, and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)). `signoff run signoff/ect.toml --release` on the same build then passed with `SIGNOFF PASS ect: 29 passed` (run release-1.3, [runs/release-1.3.rst](runs/release-1.3.rst), which gives the time of each stage). A second `make signoff SIGNOFF_ARGS=--record` from a new, empty build folder at commit 84d593d (run fresh-07, [runs/fresh-07.rst](runs/fresh-07.rst)) also ended with `SIGNOFF PASS ect: 28 passed` and every own check passing, in 3 hours and 22 minutes, and every database that its stages wrote equals run fresh-06's byte for byte, so with the same inputs and thread count the flow repeats from synthesis to the verdict. `runs/signoff.csv` holds run fresh-06's figures. The ECO stage ran one func round there: its routed result missed setup alone (-51.1 ps), a trial of the threshold step on its extraction closed it (+10.3 ps with 79 swaps), so the other rounds did not run, and the last step found the latest sink at 337.5 ps and took no trim off. The release notes are [doc/release_notes.rst](doc/release_notes.rst). After the release, commit 3ca7c52 makes the clock stage check its gate names and report its hand-off in one line (design review rows D1 and D4); on the same placement it writes the same clock database, byte for byte (run cts-18, [runs/cts-18.rst](runs/cts-18.rst)), and no other stage has changed since commit 84d593d.
+Release 1.3 is signed off, and one make call rebuilt it from nothing. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads (run fresh-06), ran synthesis, floorplan, placement, scan, the clock tree, the route, the ECO stage, the views and the sign-off run in 3 hours and 22 minutes, and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)). `signoff run signoff/ect.toml --release` on the same build then passed with `SIGNOFF PASS ect: 29 passed` (run release-1.3, [runs/release-1.3.rst](runs/release-1.3.rst), which gives the time of each stage). A second `make signoff SIGNOFF_ARGS=--record` from a new, empty build folder at commit 84d593d (run fresh-07, [runs/fresh-07.rst](runs/fresh-07.rst)) also ended with `SIGNOFF PASS ect: 28 passed` and every own check passing, in 3 hours and 22 minutes, and every database that its stages wrote equals run fresh-06's byte for byte, so with the same inputs and thread count the flow repeats from synthesis to the verdict. `runs/signoff.csv` holds run fresh-06's figures. The ECO stage ran one func round in both builds: its routed result missed setup alone (-51.1 ps), a trial of the threshold step on its extraction closed it (+10.3 ps with 79 swaps), so the other rounds did not run, and the last step found the latest sink at 337.5 ps and took no trim off. The release notes are [doc/release_notes.rst](doc/release_notes.rst). After the release, commit 3ca7c52 makes the clock stage check its gate names and report its hand-off in one line (design review rows D1 and D4); on the same placement it writes the same clock database, byte for byte (run cts-18, [runs/cts-18.rst](runs/cts-18.rst)), and no other stage has changed since commit 84d593d.
 
 Five earlier calls from an empty build folder did not reach a verdict, and each gave the fix that the next one carries. Run fresh-01 at commit c71bfd7 stopped in the last ECO step with DRT-1231 ([runs/fresh-01.rst](runs/fresh-01.rst)); every ECO routing step now shares one recovery. Run fresh-02 was stopped in placement to take the fixes of a check of the ECO changes ([runs/fresh-02.rst](runs/fresh-02.rst)). Run fresh-03 at commit 456d23c was stopped in its second ECO round, when a whole build was taking 7 to 8.5 hours ([runs/fresh-03.rst](runs/fresh-03.rst)); the rounds now stop once a trial of the threshold step would close setup. Run fresh-04 was stopped in placement to take that trial ([runs/fresh-04.rst](runs/fresh-04.rst)), and run fresh-05 in its first ECO round, because one register 55.8 um from its entry gate copy held the clock-pin slew at 60.6 ps, which no round could change ([runs/fresh-05.rst](runs/fresh-05.rst)); commit 84d593d hands such registers to a nearer copy of the same entry in the clock stage (run cts-17).
 
