@@ -383,12 +383,12 @@ Rows D1 to D7 come from checking commit 84d593d, which hands a register far from
      - A copy takes SE from the scan_en leaf of its lowest register before the hand-off, and that register can be handed away. In run cts-17, 70 copies take SE from a leaf that none of their registers uses (none in run fresh-03). The leaf still carries ``scan_en``, so shift still forces every copy on, but the SE wire can reach a register more than 20 um away, and the stage comment and *Clock trunk*, section Entry gates, no longer hold.
      - minor
      - Connect SE after the hand-off, from a register that the copy keeps.
-     - Open. Connecting SE after the hand-off changes the netlist of 70 copies, and the repository's clock stage keeps the netlist of release 1.3 (runs fresh-06 and fresh-07) until a build from an empty folder can check such a change. The netlist of this layout is not affected otherwise (row D7).
+     - Open. Connecting SE after the hand-off changes the netlist of 70 copies, and the repository's clock stage keeps the netlist of release 1.3 (runs fresh-06 and fresh-07) until a build from an empty folder can check such a change. The netlist of this layout is not affected otherwise (row D7). Trial run cts-19 connected SE after the hand-off, together with row D3's repeated sweep, and ran up to global route; it was not adopted.
    * - D3
      - The reach test and the search for the nearest copy use the centres of the clone step, and the copies are centred again only at the end. A copy that receives a register moves toward it, so its own registers can end up more than 20 um away, and a copy that has lost registers is still judged by its old centre. The pass is a single greedy sweep in the order of the gate's loads. After it, 178 copies still have a register more than 20 um from the placed copy (267 in run fresh-03), the farthest at 42.8 um. How many of these the re-centring caused was not checked. The run record cts-17 calls the 178 registers, but the measurement counts copies.
      - minor
      - Centre both copies again after each move and repeat the sweep until no register moves. Correct the run record.
-     - The run record cts-17 is corrected. The repeated sweep is open, for the reason of row D2: it would change the netlist. The stage now counts the registers still beyond the reach from the copies' centres before legalization: 299 registers of 166 copies in run cts-18, the farthest 42.8 um.
+     - The run record cts-17 is corrected. The repeated sweep is open, for the reason of row D2: it would change the netlist. Trial run cts-19 repeated the sweep three times: 210 registers moved, and 164 copies kept a register more than 20 um from the placed copy against 178, for 43 more trims and 30 more hold buffers. The stage now counts the registers still beyond the reach from the copies' centres before legalization: 299 registers of 166 copies in run cts-18, the farthest 42.8 um.
    * - D4
      - The pass prints one line per moved register (192 lines, with escaped names) and then only the farthest distance. The count of registers still beyond the 20 um reach, which is the figure that tells you whether the pass worked, is not printed.
      - minor

@@ -838,3 +838,13 @@ reached, so the figure does not exist.
      - 0 judged in each draw
      - \-
      - ``release-1.3.rst``
+   * - cts-19
+     - 3ca7c52 with a trial patch
+     - trial of rows D2 and D3 (repeated hand-off sweep, SE after the hand-off) up to global route, not adopted: 164 copies with a far register against 178, 43 more trims
+     - +18.6 (global route)
+     - \-
+     - +0.1 (global route)
+     - 0
+     - \-
+     - 12,147 (cells, after the clock stage)
+     - ``cts-19.rst``
