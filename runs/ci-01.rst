@@ -226,3 +226,14 @@ minutes::
   PASS  sdc          22 of 22 items passed, 135 s
   check_floorplan: pass
   ci: passed in 9 minutes
+
+Run ci-19 on a fresh clone of commit 40d7e34 (records of runs fresh-07,
+drc-02 and cts-19), with an empty HOME and the default thread count, passed
+in 7 minutes::
+
+  PASS  design       14 of 14 items passed, 17 s
+  PASS  bench        13 of 13 items passed, 70 s
+  PASS  mutants      2 of 2 items passed, 148 s
+  PASS  sdc          22 of 22 items passed, 111 s
+  check_floorplan: pass
+  ci: passed in 7 minutes

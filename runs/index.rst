@@ -848,3 +848,13 @@ reached, so the figure does not exist.
      - \-
      - 12,147 (cells, after the clock stage)
      - ``cts-19.rst``
+   * - ci-19
+     - 40d7e34
+     - CI on a fresh clone with an empty HOME, passed in 7 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
