@@ -409,3 +409,68 @@ Rows D1 to D7 come from checking commit 84d593d, which hands a register far from
      - none
      -
      - Not checked: the routed clock-pin slew at the typical corner, which is the reason for the change, and the clock report (skew by its definition, port registers, shift mode).
+
+Log removal change
+==================
+
+Rows L1 to L10 come from checking the log removal change of release 1.4 before its RTL was built: the register protocol in *Interface* (sections Registers, Reading the log and Where requests meet) and *Specification* (sections Registers and event log, Resets and RTL freeze), the RTL patch, the ECO's design file and sign-off configuration, against the requirements. The RTL was read and linted, not simulated. The testbench patch was written after this check, from the same documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The testbench is not patched. The ECO's bench expects ID version 8'h01, expects a read to remove its entry, and lets the mgmt reset sweep lose an entry, so it fails on the patched RTL and tests nothing of the new protocol.
+     - serious
+     - Patch the bench and the model for the protocol: the host procedure of Reading the log in every log read, the new ID, the refused removals, and a sweep of ``mgmt_rst_n`` over every cycle of a read and of a removal.
+     - Fixed by the bench patch: ``test=registers`` (ID, repeated read, removal before a read, second removal, removal after a core reset, removal on an empty log), ``test=resets`` (LOG_COUNT falls by one after every finished removal) and ``test=log_sweep``. The model's log protocol is tested by ``model/test_model.py`` in the patched copy.
+   * - L2
+     - Reading the log relies on the host keeping the entry from step 1 and its place in the procedure across ``mgmt_rst_n``, and no document says so. A host that starts again at step 1 after a performed removal loses the removed entry.
+     - moderate
+     - State the requirement on the host, and that the block cannot close the case because it cannot tell which entry the host holds.
+     - Fixed in *Interface*, section Reading the log. ``test=log_sweep`` models a host that keeps its state. A host that does not is not tested, because it loses entries by design.
+   * - L3
+     - The plan of the ECO is missing: its size, the slack of the new removal path into ``LOG_COUNT`` and the read pointer, and where the mark flop is clocked and scanned.
+     - moderate
+     - Write the plan with the cell budget from the synthesized difference, the mark flop's clock gate and scan chain, and the timing of the changed paths.
+     - *Log removal ECO* gives the plan and the ECO stage's measured figures.
+   * - L4
+     - The ECO's sign-off configuration lacks the crossings, allowances, inserted scan, port budgets and power workload of the release configuration, and has no ``[frozen]`` table or goals.
+     - moderate
+     - Carry the release configuration's entries over, add ``[frozen]`` on release 1.3's final database and the ECO's goals.
+     - ``signoff/ect_eco_log.toml``.
+   * - L5
+     - The mark cannot be set while the log is empty, so "a read of an empty log clears the mark" describes a mux term that never changes the flop and costs ECO cells.
+     - minor
+     - Set the mark only when a read returns an entry, and say so.
+     - Fixed in the RTL patch and in *Interface*.
+   * - L6
+     - Reading the log does not say what the host does after a read that returns 0 or is refused. Taken literally, the host records an entry of 0.
+     - minor
+     - Say that such a read means no entry is waiting and that step 2 is skipped.
+     - Fixed in *Interface*. ``test=registers`` checks that a removal on an empty log is refused.
+   * - L7
+     - The row for a read and ``mgmt_rst_n`` calls the read abandoned after ``reg_ack`` has risen, and promises the same entry where the abandoned read was not performed.
+     - minor
+     - Say that an answered read is complete, and what a repeated read returns in each case.
+     - Fixed in *Interface*. ``test=log_sweep`` sweeps the reset over every cycle of a read.
+   * - L8
+     - Reading the log says that every other register is the same in both releases, but ``ID`` differs in its version.
+     - minor
+     - Name the version.
+     - Fixed in *Interface*. ``test=registers`` checks the ID.
+   * - L9
+     - Where requests meet has no row for a removal under both resets and none for a removal with entries held but none read since the last removal.
+     - minor
+     - Widen the removal row to any removal with no marked entry and add a row for both resets.
+     - Fixed in *Interface*. ``test=registers`` covers a removal before any read. Both resets during a removal are not swept by the bench.
+   * - L10
+     - The release notes, the README and ``signoff/pending`` still give ``log_pop_on_mgmt_reset`` as open with the old plan of a receipt before the pop.
+     - minor
+     - Scope the pending row to release 1.3 and describe the mark in a release 1.4 section of the release notes.
+     - Open until release 1.4 is signed off.

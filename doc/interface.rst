@@ -524,8 +524,8 @@ Registers are 32 bits at word-aligned byte addresses, and ``reg_addr[1:0]`` are 
    * - 0x0000
      - ``ID``
      - RO
-     - 0x45430102
-     - {16'h4543, 8'h01, 8'(``DECODERS``)}, shown for ``DECODERS`` = 2
+     - 0x45430202
+     - {16'h4543, 8'h02, 8'(``DECODERS``)}, shown for ``DECODERS`` = 2. Bits 15:8 are the register map's version.
    * - 0x0004
      - ``CONTROL``
      - RW
@@ -568,16 +568,16 @@ Registers are 32 bits at word-aligned byte addresses, and ``reg_addr[1:0]`` are 
      - Entries held, 0 to 256
    * - 0x002C
      - ``LOG_DATA``
-     - RO, read pops
+     - RW, write removes
      -
-     - Oldest entry. The read removes it. Reads 0 and removes nothing when the log is empty.
+     - Oldest entry, or 0 when the log is empty. A read removes nothing. A write of any data removes the oldest entry if a read has returned it, as described in Reading the log.
    * - 0x0030
      - ``LOG_DROPPED``
      - RO, write clears
      - 0
      - Events dropped because the log was full
 
-An access to any other address, a write to ``ID``, ``LOG_COUNT`` or ``LOG_DATA``, and any access while the core domain is in reset is answered with ``reg_err`` = 1 and ``reg_rdata`` = 0 and has no side effect.
+An access to any other address, a write to ``ID`` or ``LOG_COUNT``, a write to ``LOG_DATA`` that finds no entry marked as read, and any access while the core domain is in reset is answered with ``reg_err`` = 1 and ``reg_rdata`` = 0 and has no side effect.
 
 A counter changes one ``core_clk`` cycle after the event it counts, at edge 4 of the read pipeline for a read line and at edge 6 of the write pipeline for a write line.
 
@@ -603,7 +603,23 @@ Log entry
    * - 31:24
      - Error value of the lowest-numbered corrected codeword, 0 if none
 
-Statuses are those of *Specification*, section Reed-Solomon code (0 clean, 1 corrected, 2 uncorrectable, 3 poison signature).
+Statuses are those of *Specification*, section Reed-Solomon code (0 clean, 1 corrected, 2 uncorrectable, 3 poison signature). A logged line has at least one codeword with status 1 or 2, so an entry is never 0.
+
+Reading the log
+---------------
+
+The host takes an entry in two accesses:
+
+1. Read ``LOG_DATA``. A value other than 0 is the oldest entry, and the read marks it as read. A read that returns 0, because the log is empty, or that is refused during a core reset, means that no entry is waiting, and the host skips step 2.
+2. Write ``LOG_DATA``. If the oldest entry is marked, the write removes it, clears the mark and is answered with ``reg_err`` = 0. Otherwise it removes nothing and is answered with ``reg_err`` = 1.
+
+The host records the entry from step 1 once, when step 2 is first answered, with either value of ``reg_err``. An answer with ``reg_err`` = 1 means that the entry had already left the log, through an earlier removal or a core reset.
+
+Only a removal and a core reset move the read pointer, and both clear the mark. While the mark is set, the oldest entry is therefore the entry that the last performed read returned. ``mgmt_rst_n`` changes neither the log nor the mark, so the host repeats whatever access the reset abandoned, in the first cycle it can. A repeated read returns the entry that the abandoned read returned, or the oldest entry if the abandoned read was not performed. A repeated removal either removes the entry, if the first one was not performed, or is refused, if it was. Either way the entry leaves the log exactly once, and the host records it once.
+
+The host must keep the entry from step 1 and its place in the two steps across ``mgmt_rst_n``. A host that starts again at step 1 after a removal that the core side had performed reads the next entry, and the removed one is lost to it. A host that writes ``LOG_DATA`` without having received the answer to its read can remove an entry that it never saw, because the mark is set when the core side performs the read. The block cannot close either case, because it cannot tell which entry the host holds.
+
+Release 1.3 (version 8'h01 in ``ID``) differs here. Its ``LOG_DATA`` read removes the entry in the cycle it is performed, and a write to ``LOG_DATA`` is refused. A read that ``mgmt_rst_n`` abandons after the core side has performed it loses its entry to the host. Apart from the version in ``ID``, every other register and every port is the same in both releases.
 
 Resets at the ports
 ===================
@@ -630,7 +646,7 @@ Where requests meet
      - Never on one entry in one cycle. Until its entry has been written, the head takes a line's record from locate or from L3.
    * - Log port
      - Log write (edge 4) and ``LOG_DATA`` read
-     - The write wins and the read waits for a cycle with no log write. The wait is at most 256 cycles, because a full log writes nothing. The read returns the oldest entry held in the cycle it gets the port, or 0 if the log is empty then.
+     - The write wins and the read waits for a cycle with no log write. The wait is at most 256 cycles, because a full log writes nothing. The read returns the oldest entry held in the cycle it gets the port. A read of an empty log returns 0 at once, without waiting for the port.
    * - Log full
      - Event with 256 entries held
      - Dropped, and ``LOG_DROPPED`` counts it (saturating). An event with ``log_enable`` clear is neither logged nor counted as dropped.
@@ -651,7 +667,31 @@ Where requests meet
      - Answered with ``reg_ack``, ``reg_err`` = 1 and ``reg_rdata`` = 0. Whatever the core side had done is cleared by the reset. No access is replayed after the release. An access that starts in the first ``mgmt_clk`` cycles after ``core_rst_n`` rises is refused in the same way until the management side sees the release (at most three ``mgmt_clk`` edges), and is performed normally after that.
    * - Register handshake and ``mgmt_rst_n``
      - Access pending when the reset begins
-     - ``reg_ack`` stays low and the access is abandoned. The core side has performed it once or not at all. The host must lower ``reg_req`` while ``mgmt_rst_n`` is asserted, because a request still high after the release is taken as a new access. Note that an abandoned ``LOG_DATA`` read that the core side has already performed has removed its entry, so that entry is lost to the host.
+     - ``reg_ack`` stays low and the access is abandoned. The core side has performed it once or not at all. The host must lower ``reg_req`` while ``mgmt_rst_n`` is asserted, because a request still high after the release is taken as a new access.
+   * - ``LOG_DATA`` read and ``mgmt_rst_n``
+     - Reset before the request toggle crosses, while the read waits for the log port, after the core side has performed it, with the reply in flight, or after ``reg_ack`` rises
+     - No entry leaves the log in any case. A read that the core side performed before the reset has marked the oldest entry, and one that it had not performed leaves the mark as it was. A read whose ``reg_ack`` rose before the reset has been answered and is complete. Otherwise it is abandoned, and the repeated read returns the entry that the abandoned one returned, or the oldest entry if it was not performed.
+   * - ``LOG_DATA`` removal and ``mgmt_rst_n``
+     - Reset before the request toggle crosses, after the core side has performed the removal, with the reply in flight, or after ``reg_ack`` rises
+     - If the reset comes before the core side performs the removal, nothing is removed and the mark stays set. Otherwise the entry has been removed and the mark cleared. The host repeats the removal after the reset. It is performed in the first case and refused with ``reg_err`` = 1 in the second, so the entry leaves the log exactly once.
+   * - Removal and log write
+     - ``LOG_DATA`` removal and a log write in one cycle
+     - Both take effect. The write goes to the tail and the removal takes the head, so ``LOG_COUNT`` is unchanged. Only the write needs the log port.
+   * - Removal and full log
+     - ``LOG_DATA`` removal in the cycle of an event that finds 256 entries held
+     - The event is dropped and counted in ``LOG_DROPPED``, because the log is full at the start of that cycle. The removal takes effect, and the next event is logged.
+   * - Removal on an empty log
+     - ``LOG_DATA`` write with 0 entries held
+     - Refused with ``reg_err`` = 1. An empty log has no marked entry, so nothing is removed.
+   * - Removal with no marked entry
+     - ``LOG_DATA`` write when the entry that the last read returned has already been removed, or when no read has returned an entry since the last removal or core reset
+     - Refused with ``reg_err`` = 1. A removal clears the mark, so a second removal after one read removes nothing, and the next entry is not removed until a read has returned it.
+   * - Removal and ``core_rst_n``
+     - ``LOG_DATA`` write pending when the core reset begins, or after a core reset that followed the host's read
+     - A removal pending when the reset begins is answered with ``reg_err`` = 1, unless the core side performed it and its answer was already in flight, in which case it can be answered with ``reg_err`` = 0. A later removal is refused because the reset cleared the mark. Either answer means that the entry has left the log. The reset empties the log, and an entry logged after the release is not removed until a read has returned it.
+   * - Read or removal and both resets
+     - ``core_rst_n`` and ``mgmt_rst_n`` asserted together, or overlapping, during a ``LOG_DATA`` read or removal
+     - The access is abandoned. The core reset empties the log and clears the mark, so the repeated read after both releases returns the oldest entry logged since, or 0, and a repeated removal is refused.
    * - Traffic and ``core_rst_n``
      - Notice, valid or credit during the reset
      - Ignored and not counted. No valid or credit is sent. Credits restart as described in Resets at the ports.

@@ -367,6 +367,8 @@ Every read line is counted once, by its line status, from its result at edge 3. 
 
 The event log records one entry for each corrected or uncorrectable read line while ``log_enable`` is set. Poisoned, clean and protocol-error lines are not logged, and write-path events are only counted. The entry is written at edge 4 from L3, so the log takes at most one entry a cycle. When the log holds 256 entries, a new event is dropped and counted in ``LOG_DROPPED``.
 
+A ``LOG_DATA`` read waits for a cycle with no log write, reads the macro at the read pointer and sets a mark flop when it returns the entry. It leaves the pointers alone. A ``LOG_DATA`` write is performed in the cycle the core side sees the request, like every other write, and moves the read pointer and clears the mark only if the mark is set. The mark is what lets the host repeat an abandoned access without losing or doubling an entry (*Interface*, section Reading the log). Release 1.3 had no mark and moved the read pointer when a read returned its data.
+
 Clocks and modes
 ================
 
@@ -461,11 +463,11 @@ Resets
      - Own domain
      - Other domain
    * - ``core_rst_n`` alone
-     - Counters, control register, log pointers, buffer pointers, table state, credit counts and valid bits reset. Lines in flight are lost. Valids, notices and credits are ignored, and no valid or credit is sent.
+     - Counters, control register, log pointers and mark, buffer pointers, table state, credit counts and valid bits reset. Lines in flight are lost. Valids, notices and credits are ignored, and no valid or credit is sent.
      - The handshake is reset. Every access while the management side sees the core reset, and one pending when it began, is answered with ``reg_err``.
    * - ``mgmt_rst_n`` alone
      - The register port is idle with ``reg_ack`` low.
-     - The core side of the handshake is reset and the control gate is held open until it is. Core registers, counters, the log and traffic are untouched. An access in progress is abandoned.
+     - The core side of the handshake is reset and the control gate is held open until it is. Core registers, counters, the log, its mark and traffic are untouched. An access in progress is abandoned.
 
 Both resets have a minimum length of 40 ns, which is four ``mgmt_clk`` periods or 44 ``core_clk`` cycles. For ``core_rst_n``, four periods make sure that the management side samples the reset on at least three edges and so sees it through its two-flop synchronizer whatever the phase. For ``mgmt_rst_n``, they give the management flops at least three clock edges for their synchronous reset. In both cases 44 core cycles are far more than the core synchronizer's two stages plus the five-stage pipelines need.
 
@@ -581,3 +583,5 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit 9a17b81. From then on an RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the reason is written in its commit message and in a record under ``runs/``. Continuous integration runs the coverage check from the freeze on.
+
+Release 1.4 changes the log's register protocol without touching ``rtl/``. Its RTL, testbench and model changes are patches in ``eco/`` that ``make`` applies to a copy, and the change is built as a functional ECO on release 1.3's routed database, so that ``make`` still rebuilds release 1.3 as it was signed off. *Log removal ECO* gives the plan.
