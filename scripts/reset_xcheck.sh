@@ -14,19 +14,23 @@ fail() {
 }
 
 # Read the options
-for option in "$@"; do
-  case "$option" in
+design=design.json
+while [ $# -gt 0 ]; do
+  case "$1" in
     --break) break_run=1 ;;
-    *) fail "unknown option $option" ;;
+    --design) design=$2; shift ;;
+    --work) work=$2; shift ;;
+    *) fail "unknown option $1" ;;
   esac
+  shift
 done
 
 # Check the tools and inputs
 for tool in iverilog vvp python3; do
   command -v "$tool" >/dev/null || fail "$tool not found"
 done
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list in design.json"
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list in $design"
 for file in $rtl_files sim/fakeregfile_128x64.sv sim/fakeram7_256x32.sv \
             tests/reset/cells.v tests/reset/reset_xcheck_tb.sv; do
   [ -f "$file" ] || fail "missing $file"
@@ -40,7 +44,7 @@ rm -rf "$work"
 mkdir -p "$work/rtl"
 sources=()
 for file in $rtl_files; do
-  copy="$work/$file"
+  copy="$work/rtl/$(basename "$file")"
   sed -E -e 's/#\(\)[[:space:]]*\(/(/' \
          -e 's/sum\[index\]\[32\]/(sum[index] >> 32)/' \
          -e "s/sum\\[index\\]\\[31:0\\]/32'(sum[index])/" "$file" > "$copy"
