@@ -858,3 +858,33 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - log-sweep-01
+     - 23ce2b4
+     - the log removal ECO's bench: ``test=log_sweep`` fails on the frozen RTL with the lost entry and every run passes on the patched copy, mutants 100% and 100%, coverage 99.4% and 99.2%
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``log-sweep-01.rst``
+   * - eco-log-01 to eco-log-03
+     - 23ce2b4 and trial edits
+     - log removal ECO trials on release 1.3's layout: 145 and then 114 cells added, detailed route left 297, 228 and 212 violations beside the log macro
+     - \-
+     - \-
+     - \-
+     - \-
+     - 297, 228, 212 (router)
+     - \-
+     - ``eco-log-01.rst``
+   * - ci-20
+     - 23ce2b4
+     - CI on a fresh clone with an empty HOME, stopped after 66 minutes beside run eco-log-03's route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco-log-01.rst``

@@ -107,5 +107,88 @@ reason = "in shift mode ect_reset_sync passes the pins straight to the flops; bo
 [frozen]
 start = "build/ect/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_log.marked*"]
-reason = "the log's mark register is new in release 1.4 and joins a control-region clock leaf; the gates that the changed cones no longer use are taken off"
+# The new mark register, then the gates of release 1.3's count, read
+# pointer, held_err and ID cones that drive nothing once the new cones are
+# in, as flow/eco_log_plan.py lists them in build/ect_eco_log/eco_log.plan
+except = [
+  "u_log.marked*",
+  "_076228_", "_076229_", "_076230_", "_076231_", "_076232_", "_076233_", "_076234_", "_076235_",
+  "_076236_", "_076237_", "_076249_", "_076250_", "_076251_", "_076252_", "_076254_", "_076992_",
+  "_076993_", "_076994_", "_076995_", "_076996_", "_076997_", "_076999_", "_077000_", "_077001_",
+  "_077002_", "_077003_", "_077004_", "_077005_", "_077006_", "_077007_", "_077008_", "_077009_",
+  "_077010_", "_077011_", "_077012_", "_077032_", "_077034_", "_077035_", "_077036_", "_077037_",
+  "_077038_", "_077039_", "_077040_", "_077041_", "_077042_", "_077043_", "_077044_", "_077045_",
+  "_077046_", "_077047_", "_077048_", "_077049_", "_077050_", "_077051_", "_077052_", "_077053_",
+  "_077054_", "_077055_", "_077056_", "_077057_", "_077058_", "_077059_", "_077060_", "_077061_",
+  "_077062_", "_077063_", "_077064_", "_077065_", "_077067_", "_077068_", "_077070_", "_077071_",
+  "_077073_", "_077074_", "_077076_", "_077077_", "_077078_", "_077079_", "_077080_", "_077081_",
+  "_077082_", "_077083_", "_077084_", "_077085_", "_077086_", "_077087_", "_097422_", "_097423_",
+  "_097424_", "_097611_", "_097612_", "_097613_", "_097617_", "_097618_", "_097619_", "_097620_",
+  "_097621_", "_097622_",
+]
+reason = "the log's mark register is new in release 1.4 and joins a control-region clock leaf and the control scan chain; the gates that the copied cones replace drive nothing and are taken off"
+
+# The ECO's own targets. Its size is the plan's (doc/eco_log.rst, section
+# Planned size). Setup and hold in each mode at each corner stay within
+# 2 ps of release 1.3's (run fresh-06): the edit reroutes only the log's
+# control nets, one control-region clock leaf and the nets that the router
+# names in its violations, and 2 ps is a fifth of the hold uncertainty.
+[[goal]]
+figure = "cells_added"
+max = 114
+
+[[goal]]
+figure = "cells_removed"
+max = 98
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.008340
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.027193
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.114899
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.013843
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.166176
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.004569
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 5.674311
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.015791
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 6.001767
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.009719
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 6.180062
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.001046

@@ -10,6 +10,8 @@ Five earlier calls from an empty build folder did not reach a verdict, and each 
 
 Release 1.2 (run clean-04's layout at commit d63c414) passed sign-off in a build assembled over three make calls on a kept route (runs clean-01, clean-03 and clean-04, [runs/release-1.2.rst](runs/release-1.2.rst)). Release 1.1 (run eco-10's layout at commit b78f691) was signed off too, but its ECO rounds were built by earlier commits and adopted.
 
+Release 1.4, which changes how the host takes entries from the event log so that a management reset loses none, is being built as a functional ECO on release 1.3's routed database and is not signed off. Its RTL and bench changes are patches in `eco/`, and its stage, plan and status are in [doc/eco_log.rst](doc/eco_log.rst): the patched bench passes with its new reset sweep, which fails on the frozen RTL with the lost entry (run log-sweep-01), and the ECO's route has not yet converged beside the log macro (runs eco-log-01 to eco-log-04). Until release 1.4 is signed off, release 1.3 is the signed-off release.
+
 Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and the known weaknesses are listed in the release notes.
 
 ## Targets and results
@@ -53,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, synthesis and a plain global placement on 15 threads, `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check.
+It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, the same for the log removal ECO's patched copy (`signoff/ect_eco_log.toml`) with its model's self-test, synthesis and a plain global placement on 15 threads, `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check.
 
 Other targets:
 
@@ -66,8 +68,11 @@ Other targets:
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
 | `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then up to three func rounds that mend clock-pin slew and repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
-| `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
-| `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
+| `make` or `make views` | GDS and the hand-off views under `build/ect/views/` and, for the log removal ECO, under `build/ect_eco_log/views/`, read back by `scripts/check_views.py` |
+| `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run, then the log removal ECO and its sign-off with its own checks, and both verdicts. `SIGNOFF_ARGS=--record` records both runs in `runs/signoff.csv` |
+| `make eco-log-src` | the copy of `rtl/`, `tb/` and `model/` with the patches of `eco/` applied, `build/ect_eco_log/src/` |
+| `make eco-log` | the log removal ECO on `build/ect/6_final.odb`, which it leaves untouched: synthesis of the patched RTL, the plan (`flow/eco_log_plan.py`), the edit, route, extraction and timing (`flow/eco_log.tcl`), `build/ect_eco_log/6_final.odb` |
+| `make eco-log-views`, `make eco-log-signoff` | the ECO's hand-off views under `build/ect_eco_log/views/`, and its sign-off (`signoff/ect_eco_log.toml`) with its own checks |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
 | `make layout-picture` | a picture of the routed layout with the macros, the registers coloured by clock region and the clock trunk, `build/ect/6_final_picture.png` |
 
