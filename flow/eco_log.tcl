@@ -504,11 +504,17 @@ foreach corner {slow fast} {
 set failed 0
 foreach corner {slow fast} {
   foreach side {max min} {
-    set worst [sta::worst_slack_corner [sta::find_corner $corner] $side]
-    set path [find_timing_paths -path_delay $side -corner $corner -through $new_cells]
-    set through [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-    progress [format "%s %s at %s: worst %s ps, through the new cells %s ps" $mode \
-      [dict get {max setup min hold} $side] $corner [sta::format_time $worst 1] $through]
+    set figures {}
+    foreach through [list {} $new_cells] {
+      set paths [expr {$through eq "" ? [find_timing_paths -path_delay $side -corner $corner] :
+                       [find_timing_paths -path_delay $side -corner $corner -through $through]}]
+      lappend figures [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    lassign $figures worst through
+    progress "$mode [dict get {max setup min hold} $side] at $corner: worst $worst ps, through the new cells $through ps"
+    if {![string is double -strict $worst]} {
+      error "eco log: no $side path at $corner in $mode"
+    }
     if {$worst < 0 && ($side eq "min" || $mode eq "func")} {
       set failed 1
     }
