@@ -416,12 +416,13 @@ if {$mode eq "edit"} {
   }
   progress "$rerouted nets to route, $emptied empty nets taken off"
   global_route -end_incremental -congestion_report_file $eco/eco_log_congestion.rpt
-  # Route in detail. Where the router stops with violations, the signal nets
-  # named in them lose their wires and the route runs again, at most twice.
-  # Beside the log macro the router kept 297 and 228 violations between the
-  # new cells and older wires on M2 and M3 for 60 iterations (trial runs
-  # eco-log-01 and eco-log-02), and it does not take up an older wire of
-  # its own accord.
+  # Route in detail. Where the router stops with violations, every signal
+  # net whose routing guides cross the box around them, widened by 2 um,
+  # loses its wires and the route runs again, at most twice. Beside the log
+  # macro the router kept 297, 228 and 212 violations between older wires
+  # and the new cells' nets for 60 iterations (trial runs eco-log-01 to
+  # eco-log-03), and taking the wires off only the 150 nets named in them
+  # gave the same 212 again (trial run eco-log-04). Clock nets keep theirs.
   source flow/eco_route.tcl
   for {set pass 1} {1} {incr pass} {
     set violations [eco_detailed_route $eco/eco_log_drc.rpt]
@@ -431,24 +432,41 @@ if {$mode eq "edit"} {
     if {$pass > 2} {
       error "eco log: detailed route leaves $violations violations after [expr {$pass - 1}] rip-ups"
     }
-    set report [open $eco/eco_log_drc.rpt]
-    set text [read $report]
-    close $report
     file copy -force $eco/eco_log_drc.rpt $eco/eco_log_drc_pass$pass.rpt
+    set report [open $eco/eco_log_drc.rpt]
+    set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $report]]
+    close $report
+    if {[llength $boxes] == 0} {
+      error "eco log: no violation boxes in $eco/eco_log_drc.rpt"
+    }
+    set window {}
+    foreach {match x0 y0 x1 y1} $boxes {
+      if {$window eq ""} {
+        set window [list $x0 $y0 $x1 $y1]
+      }
+      lassign $window wx0 wy0 wx1 wy1
+      set window [list [expr {min($wx0, $x0)}] [expr {min($wy0, $y0)}] [expr {max($wx1, $x1)}] [expr {max($wy1, $y1)}]]
+    }
+    lassign [lmap value $window {expr {round($value * $dbu)}}] wx0 wy0 wx1 wy1
+    set margin [expr {2 * $dbu}]
     set ripped 0
-    foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
         continue
       }
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] $net
-      incr ripped
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$box xMax] >= $wx0 - $margin && [$box xMin] <= $wx1 + $margin &&
+            [$box yMax] >= $wy0 - $margin && [$box yMin] <= $wy1 + $margin} {
+          odb::dbWire_destroy [$net getWire]
+          dict set touched [$net getName] $net
+          incr ripped
+          break
+        }
+      }
     }
-    if {$ripped == 0} {
-      error "eco log: detailed route leaves $violations violations on nets without wires to take up"
-    }
-    progress "$violations violations: $ripped nets named in them lose their wires"
+    progress [format "%d violations within (%.1f, %.1f) to (%.1f, %.1f) um: %d nets there lose their wires" \
+      $violations {*}$window $ripped]
   }
   global_connect
   if {![design_is_routed -verbose]} {
@@ -460,6 +478,12 @@ if {$mode eq "edit"} {
   puts $report "cells_added [llength $added]"
   puts $report "registers_added [llength $registers]"
   puts $report "cells_removed [llength $removed]"
+  set rerouted 0
+  dict for {name net} $touched {
+    if {[$block findNet $name] ne "NULL"} {
+      incr rerouted
+    }
+  }
   puts $report "nets_rerouted $rerouted"
   foreach inst $added {
     lassign [center $inst] x y

@@ -237,3 +237,26 @@ in 7 minutes::
   PASS  sdc          22 of 22 items passed, 111 s
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-20 on a fresh clone of commit 23ce2b4, the first with the log
+removal ECO's configuration in CI, was stopped after 66 minutes. It ran
+niced beside trial run eco-log-03's detailed route, and its two mutant runs
+at once and the route slowed each other, so it measured nothing.
+
+Run ci-21 on a fresh clone of commit 82b5a43, with an empty HOME and the
+default thread count on an otherwise idle machine, passed in 7 minutes. The
+ECO configuration's lock, design, bench, mutants and coverage and the
+patched model's self-test ran beside the release configuration's::
+
+  PASS: 699 checks (1.7 s)
+  signoff run signoff/ect_eco_log.toml --only lock,design,bench,mutants,coverage --out build/signoff-eco-log-ci
+  PASS  design       14 of 14 items passed, 15 s
+  PASS  bench        14 of 14 items passed, 87 s
+  PASS  coverage     3 of 3 items passed, 92 s
+  PASS  mutants      2 of 2 items passed, 203 s
+  SIGNOFF PARTIAL ect-eco-log (not signed off): 4 passed; not applicable: lock; ...
+  check_floorplan: pass
+  ci: passed in 7 minutes
+
+The lock check is not applicable in a clone outside the project's folder,
+as in every earlier CI run.

@@ -1,4 +1,4 @@
-Runs eco-log-01 to eco-log-04: the log removal ECO on release 1.3's layout
+Runs eco-log-01 to eco-log-05: the log removal ECO on release 1.3's layout
 ==========================================================================
 
 The log removal ECO (*Log removal ECO*) was tried on a copy of run fresh-07's build, whose final database equals run fresh-06's, the layout of release 1.3. Each trial ran ``flow/eco_log.tcl`` in mode ``edit`` on 14 threads from ``build/ect/6_final.odb``, with the plan that ``flow/eco_log_plan.py`` wrote from that database and the patched RTL synthesized with release 1.3's settings. The stage was run by hand, stage by stage, in the commands of ``make eco-log``, because the build's clock stage inputs had changed since commit 84d593d, so ``make`` would have rebuilt release 1.3 from the clock tree first.
@@ -45,13 +45,17 @@ Every trial placed the new cells beside the log macro (x 3.1 to 11.4 um), in 5 u
      - 114, 98
      - 212: 87 end-of-line keep-out, 101 shorts, 23 spacing, 1 cut
    * - eco-log-04
-     - the signal nets named in the violations lose their wires and the route runs again, at most twice
+     - the 150 signal nets named in the violations lose their wires and the route runs again
      - 114, 98
-     - running
+     - 212 again after the first rip-up; stopped in the second
+   * - eco-log-05
+     - every signal net whose routing guides cross the box around the violations, widened by 2 um, loses its wires and the route runs again
+     - 114, 98
+     - see below
 
-In all three the violations sat in the same bins, at x 15 to 25 um and y 25 to 45 um, between the new cells and older wires on M2 and M3 (for example ``net8215`` across ``u_log.marked`` on M2), and the count did not move over the last 50 iterations. Moving 15 targets out of the fullest bins removed only 16 violations. The router keeps an older wire that a new cell covers, so run eco-log-04 lets it route those nets again.
+In the first three the violations sat in the same bins, at x 15 to 25 um and y 25 to 45 um, on M2 and M3, and the count did not move over the last 50 iterations. Moving 15 targets out of the fullest bins removed only 16 violations. Run eco-log-04's first route ended with the same 212 as run eco-log-03. Of them, 137 were between two older nets, 61 between an older net and a new one, 8 on the new nets alone, 2 between a net and a new cell and 4 on a supply rail, so the router does not resolve conflicts among the older wires that it must pass. Taking the wires off the 150 nets named in them (run eco-log-04) gave exactly 212 again: the nets were routed again along the same guides, past the same wires, and the run was stopped in its second rip-up. Run eco-log-05 takes the wires off every signal net whose guides cross the box around the violations, so that the router can lay out that area again.
 
 Not run
 -------
 
-No trial reached extraction, timing or the sign-off. CI run ci-20 on commit 23ce2b4 was stopped after 66 minutes, because it ran beside run eco-log-03's route, two mutant runs at once, and slowed both.
+No trial reached extraction, timing or the sign-off. CI run ci-20 on commit 23ce2b4 was stopped after 66 minutes, because it ran beside run eco-log-03's route and slowed it. CI run ci-21 passed in 7 minutes on an idle machine (runs/ci-01.rst).

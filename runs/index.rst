@@ -887,4 +887,14 @@ reached, so the figure does not exist.
      - \-
      - \-
      - \-
-     - ``eco-log-01.rst``
+     - ``ci-01.rst``
+   * - ci-21
+     - 82b5a43
+     - CI on a fresh clone with an empty HOME, with the log removal ECO's bench, mutants and coverage, passed in 7 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
