@@ -438,7 +438,7 @@ Rows L1 to L10 come from checking the log removal change of release 1.4 before i
      - The plan of the ECO is missing: its size, the slack of the new removal path into ``LOG_COUNT`` and the read pointer, and where the mark flop is clocked and scanned.
      - moderate
      - Write the plan with the cell budget from the synthesized difference, the mark flop's clock gate and scan chain, and the timing of the changed paths.
-     - *Log removal ECO* gives the plan and the ECO stage's measured figures.
+     - *Log removal ECO* gives the plan, the mark register's clock leaf and scan place, and the planned size. The slack of the changed paths waits for a routed edit (runs eco-log-01 to eco-log-05).
    * - L4
      - The ECO's sign-off configuration lacks the crossings, allowances, inserted scan, port budgets and power workload of the release configuration, and has no ``[frozen]`` table or goals.
      - moderate
@@ -473,4 +473,4 @@ Rows L1 to L10 come from checking the log removal change of release 1.4 before i
      - The release notes, the README and ``signoff/pending`` still give ``log_pop_on_mgmt_reset`` as open with the old plan of a receipt before the pop.
      - minor
      - Scope the pending row to release 1.3 and describe the mark in a release 1.4 section of the release notes.
-     - Open until release 1.4 is signed off.
+     - ``signoff/pending`` now scopes the row to release 1.3. The release notes wait for release 1.4.
