@@ -66,4 +66,4 @@ Sign-off
 Status
 ======
 
-The RTL and bench patches are done and pass (run log-sweep-01), and the plan is proved. The route of the edit has not converged: every trial so far left about 200 violations beside the log macro (runs eco-log-01 to eco-log-05), so the stage has not yet reached extraction, timing, the views or the sign-off, and no figure of release 1.4's layout exists. Release 1.3 stays the signed-off release.
+The RTL and bench patches are done and pass (run log-sweep-01), and the plan is proved. The route of the edit has not converged: every trial left 212 or more violations beside the log macro, and taking the wires off 150 and then 2,736 nets there gave 212 again (runs eco-log-01 to eco-log-05), so the stage has not yet reached extraction, timing, the views or the sign-off, and no figure of release 1.4's layout exists. Release 1.3 stays the signed-off release.

@@ -51,9 +51,15 @@ Every trial placed the new cells beside the log macro (x 3.1 to 11.4 um), in 5 u
    * - eco-log-05
      - every signal net whose routing guides cross the box around the violations, widened by 2 um, loses its wires and the route runs again
      - 114, 98
-     - see below
+     - 212 again after the first rip-up of 2,736 nets; stopped in the second
 
-In the first three the violations sat in the same bins, at x 15 to 25 um and y 25 to 45 um, on M2 and M3, and the count did not move over the last 50 iterations. Moving 15 targets out of the fullest bins removed only 16 violations. Run eco-log-04's first route ended with the same 212 as run eco-log-03. Of them, 137 were between two older nets, 61 between an older net and a new one, 8 on the new nets alone, 2 between a net and a new cell and 4 on a supply rail, so the router does not resolve conflicts among the older wires that it must pass. Taking the wires off the 150 nets named in them (run eco-log-04) gave exactly 212 again: the nets were routed again along the same guides, past the same wires, and the run was stopped in its second rip-up. Run eco-log-05 takes the wires off every signal net whose guides cross the box around the violations, so that the router can lay out that area again.
+In the first three the violations sat in the same bins, at x 15 to 25 um and y 25 to 45 um, on M2 and M3, and the count did not move over the last 50 iterations. Moving 15 targets out of the fullest bins removed only 16 violations. Run eco-log-04's first route ended with the same 212 as run eco-log-03. Of them, 137 were between two older nets, 61 between an older net and a new one, 8 on the new nets alone, 2 between a net and a new cell and 4 on a supply rail, so the router does not resolve conflicts among the older wires that it must pass. Taking the wires off the 150 nets named in them (run eco-log-04) gave exactly 212 again: the nets were routed again along the same guides, past the same wires, and the run was stopped in its second rip-up. Run eco-log-05 took the wires off every signal net whose guides cross the box around the violations, (7.2, 11.1) to (40.0, 54.0) um widened by 2 um, 2,736 nets::
+
+  eco log edit: 212 violations after detailed route, attempt 2 (1630 s)
+  eco log edit: 212 violations within (7.2, 11.1) to (40.0, 54.0) um: 2736 nets there lose their wires (1637 s)
+  eco log edit: 212 violations after detailed route, attempt 1 (2564 s)
+
+The route after it ended with exactly 212 again, in the same bins, and the run was stopped in its second rip-up. Since neither rip-up moves the count, the 212 probably do not come from the order of routing but from something that no rip-up changes: the placement of the new cells, the fill placed again around them, or a check that a fresh detailed route of the released layout also fails. None of these has been tested. The next step is a detailed route of the released database with no edit at all (fillers taken off and placed again, as the stage does), which tells whether the 212 are the edit's.
 
 Not run
 -------

@@ -898,3 +898,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - eco-log-04 and eco-log-05
+     - d030eb9 and its parent
+     - log removal ECO trials: taking the wires off the 150 nets named in the violations, and then off the 2,736 nets whose guides cross them, each gave 212 violations again
+     - \-
+     - \-
+     - \-
+     - \-
+     - 212 (router)
+     - \-
+     - ``eco-log-01.rst``
