@@ -10,7 +10,7 @@ Five earlier calls from an empty build folder did not reach a verdict, and each 
 
 Release 1.2 (run clean-04's layout at commit d63c414) passed sign-off in a build assembled over three make calls on a kept route (runs clean-01, clean-03 and clean-04, [runs/release-1.2.rst](runs/release-1.2.rst)). Release 1.1 (run eco-10's layout at commit b78f691) was signed off too, but its ECO rounds were built by earlier commits and adopted.
 
-Release 1.4, which changes how the host takes entries from the event log so that a management reset loses none, is being built as a functional ECO on release 1.3's routed database and is not signed off. Its RTL and bench changes are patches in `eco/`, and its stage, plan and status are in [doc/eco_log.rst](doc/eco_log.rst): the patched bench passes with its new reset sweep, which fails on the frozen RTL with the lost entry (run log-sweep-01), and the ECO's route has not yet converged beside the log macro (runs eco-log-01 to eco-log-04). Until release 1.4 is signed off, release 1.3 is the signed-off release.
+Release 1.4, which changes how the host takes entries from the event log so that a management reset loses none, is being built as a functional ECO on release 1.3's routed database and is not signed off. Its RTL and bench changes are patches in `eco/`, and its stage, plan and status are in [doc/eco_log.rst](doc/eco_log.rst): the patched bench passes with its new reset sweep, which fails on the frozen RTL with the lost entry (run log-sweep-01), and the ECO's route has not yet converged beside the log macro (runs eco-log-01 to eco-log-05). Until release 1.4 is signed off, release 1.3 is the signed-off release.
 
 Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and the known weaknesses are listed in the release notes.
 
