@@ -9,7 +9,6 @@ PYTHON_EXE ?= python3
 export FLOW_HOME PYTHON_EXE
 
 BUILD := build/ect
-ECO_LOG := build/ect_eco_log
 .DEFAULT_GOAL := views
 THREADS ?= 14
 CI_THREADS ?= 15
@@ -58,7 +57,7 @@ FLOOR_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/corners.tcl flow/pict
 PLACE_INPUTS := flow/place.tcl flow/corners.tcl flow/port_buffers.tcl scripts/check_placed.tcl flow/picture.tcl \
 	flow/picture.py constraints/func.sdc
 
-.PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow ci-eco-log signoff
+.PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -95,7 +94,7 @@ $(BUILD)/3_place_ci.odb: $(BUILD)/place_ci.inputs | $(BUILD)/2_floorplan.odb
 
 # Continuous integration
 ci:
-	$(MAKE) -j4 -Oline ci-model ci-bench ci-flow ci-eco-log
+	$(MAKE) -j4 -Oline ci-model ci-bench ci-flow
 	signoff run signoff/ect.toml --early $(BUILD)/3_place_ci.odb
 	ECT_DB=$(BUILD)/3_place_ci.odb ECT_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -107,11 +106,6 @@ ci-bench:
 
 ci-flow:
 	$(MAKE) THREADS=$(CI_THREADS) $(BUILD)/3_place_ci.odb
-
-# The log removal ECO's patched model, bench, mutants and coverage
-ci-eco-log: eco-log-src
-	python3 $(ECO_LOG_SRC)/model/test_model.py
-	signoff run signoff/ect_eco_log.toml --only lock,design,bench,mutants,coverage --out build/signoff-eco-log-ci
 
 # Scan, clock tree, routing and views
 SCAN_INPUTS := flow/scan_stitch.tcl flow/corners.tcl constraints/func.sdc
@@ -131,7 +125,7 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/6_final.odb
 eco: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
-views: $(BUILD)/6_final.gds $(ECO_LOG)/6_final.gds
+views: $(BUILD)/6_final.gds
 
 $(BUILD)/scan.inputs: $(BUILD)/place.inputs FORCE
 	+@$(call write_inputs,$(SCAN_INPUTS),'threads=$(THREADS)',$(BUILD)/3_scan.odb)
@@ -305,117 +299,9 @@ own-checks: $(BUILD)/6_final.gds
 # once the sign-off run ends, and make fails if either fails. A release run
 # passes SIGNOFF_ARGS=--record. The own checks run in a subshell rather than
 # a second make, so that make -n does not start the sign-off run on that line.
-#
-# Then the log removal ECO on that database, with its own sign-off and own
-# checks, and the two verdicts are printed together at the end. The ECO runs
-# even if release 1.3's sign-off fails, so that both verdicts are known.
 signoff: $(BUILD)/6_final.gds
 	($(run_own_checks)) > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/ect.toml $(SIGNOFF_ARGS) 2>&1 | tee $(BUILD)/signoff.log || status=1; \
 	wait $$checks || checks_status=1; cat $(BUILD)/own_checks.log; \
-	if [[ -n "$${checks_status:-}" ]]; then echo "own-checks: FAIL"; fi; \
-	$(MAKE) --no-print-directory eco-log-signoff ECO_LOG_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" 2>&1 | tee $(ECO_LOG)/signoff.log || eco_status=1; \
-	echo "signoff: release 1.3 (ect): $$(tail -n 1 $(BUILD)/signoff.log)$${checks_status:+, own checks FAIL}"; \
-	echo "signoff: release 1.4 (ect-eco-log): $$(grep -h '^SIGNOFF ' $(ECO_LOG)/signoff.log | tail -n 1)$$(grep -q '^own-checks: FAIL' $(ECO_LOG)/signoff.log && echo ', own checks FAIL')"; \
-	exit $$(( $${status:-0} || $${checks_status:-0} || $${eco_status:-0} ))
-
-# Log removal ECO: patched sources
-# The patches in eco/ are applied to a copy of rtl/, tb/ and model/. Only files
-# whose content changes are replaced, so the copy's dates follow its content.
-ECO_LOG_SRC := $(ECO_LOG)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-.PHONY: eco-log-src
-eco-log-src:
-	rm -rf $(ECO_LOG_SRC).new
-	mkdir -p $(ECO_LOG_SRC).new $(ECO_LOG_SRC)
-	cp -r rtl tb model $(ECO_LOG_SRC).new/
-	for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_LOG_SRC).new < $$patch; done
-	rsync -rc --delete $(ECO_LOG_SRC).new/ $(ECO_LOG_SRC)/
-	rm -rf $(ECO_LOG_SRC).new
-
-# Log removal ECO: synthesis of the patched RTL with release 1.3's settings
-ECO_LOG_ORFS := $(CURDIR)/$(ECO_LOG)/orfs
-ECO_LOG_VERILOG := $(addprefix $(CURDIR)/$(ECO_LOG_SRC)/,$(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))'))
-ECO_LOG_SYNTH_INPUTS := $(ECO_LOG_VERILOG) design.json flow/config.mk constraints/func.sdc
-
-$(ECO_LOG)/synth.inputs: FORCE | eco-log-src
-	+@$(call write_inputs,$(ECO_LOG_SYNTH_INPUTS),'threads=$(THREADS)' 'dont_use=$(DONT_USE)' 'flow_home=$(FLOW_HOME)',$(ECO_LOG)/synth.v)
-
-ECO_LOG_SYNTH := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(ECO_LOG_ORFS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(ECO_LOG_VERILOG)"
-
-$(ECO_LOG)/synth.v: $(ECO_LOG)/synth.inputs
-	$(ECO_LOG_SYNTH) clean_synth
-	$(ECO_LOG_SYNTH) synth 2>&1 | tee $(ECO_LOG)/1_synth.log
-	cp $(ECO_LOG_ORFS)/results/asap7/ect/base/1_2_yosys.v $@
-	cp $(ECO_LOG_ORFS)/reports/asap7/ect/base/synth_stat.txt $(ECO_LOG)/1_synth_stat.txt
-
-# Log removal ECO on release 1.3's final database, which it reads and never
-# writes: dump both netlists, plan the edit (flow/eco_log_plan.py), edit,
-# place and route the changed nets, extract, and time func, then shift,
-# whose session writes the ECO's final database
-ECO_LOG_INPUTS := flow/eco_log.tcl flow/eco_log_plan.py flow/eco_route.tcl flow/eco_extract.tcl flow/corners.tcl \
-	constraints/func.sdc constraints/shift.sdc
-LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-ECO_LOG_LIBERTY := $(foreach flavor,LVT RVT SLVT,$(foreach group,AO_$(flavor)_SS_nldm_211120 INVBUF_$(flavor)_SS_nldm_220122 \
-	OA_$(flavor)_SS_nldm_211120 SIMPLE_$(flavor)_SS_nldm_211120,$(LIBERTY_DIR)/asap7sc7p5t_$(group).lib.gz))
-ECO_LOG_ENV = $(STAGE_ENV) ECT_ECO_LOG=$(ECO_LOG)
-
-$(ECO_LOG)/eco.inputs: $(ECO_LOG)/synth.inputs $(BUILD)/insertion.inputs FORCE
-	+@$(call write_inputs,$(ECO_LOG_INPUTS),'threads=$(THREADS)',$(ECO_LOG)/6_final.odb)
-
-$(ECO_LOG)/6_final.odb: $(ECO_LOG)/eco.inputs | $(ECO_LOG)/synth.v $(BUILD)/6_final.odb
-	$(ECO_LOG_ENV) ECT_ECO_LOG_MODE=dump ECT_ECO_LOG_DUMP=$(ECO_LOG)/start.dump $(OPENROAD) flow/eco_log.tcl 2>&1 | \
-	  tee $(ECO_LOG)/eco_log_dump.log
-	$(ECO_LOG_ENV) ECT_ECO_LOG_MODE=dump ECT_ECO_LOG_DUMP=$(ECO_LOG)/synth.dump ECT_ECO_LOG_NETLIST=$(ECO_LOG)/synth.v \
-	  $(OPENROAD) flow/eco_log.tcl 2>&1 | tee -a $(ECO_LOG)/eco_log_dump.log
-	python3 flow/eco_log_plan.py --start $(ECO_LOG)/start.dump --target $(ECO_LOG)/synth.dump \
-	  --plan $(ECO_LOG)/eco_log.plan --liberty $(ECO_LOG_LIBERTY) 2>&1 | tee $(ECO_LOG)/eco_log_plan.log
-	$(ECO_LOG_ENV) ECT_ECO_LOG_MODE=edit $(OPENROAD) flow/eco_log.tcl 2>&1 | tee $(ECO_LOG)/eco_log_edit.log
-	$(STAGE_ENV) ECT_EXTRACT_DB=$(ECO_LOG)/6_eco_log_edit.odb ECT_EXTRACT_SPEF=$(ECO_LOG)/6_eco_log.spef \
-	  $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_LOG)/eco_log_extract.log
-	$(ECO_LOG_ENV) ECT_ECO_LOG_MODE=func $(OPENROAD) flow/eco_log.tcl 2>&1 | tee $(ECO_LOG)/eco_log_func.log
-	$(ECO_LOG_ENV) ECT_ECO_LOG_MODE=shift $(OPENROAD) flow/eco_log.tcl 2>&1 | tee $(ECO_LOG)/eco_log_shift.log
-
-.PHONY: eco-log eco-log-views eco-log-signoff eco-log-own-checks
-eco-log: $(ECO_LOG)/6_final.odb
-
-# Hand-off views of the ECO, as for the release
-ECO_LOG_STAGE_ENV := ECT_BUILD=$(ECO_LOG) ECT_THREADS=$(THREADS)
-
-$(ECO_LOG)/views.inputs: $(ECO_LOG)/eco.inputs $(BUILD)/views.inputs FORCE
-	+@$(call write_inputs,$(VIEW_INPUTS),'threads=$(THREADS)',$(ECO_LOG)/6_final.gds)
-
-$(ECO_LOG)/6_final.gds: $(ECO_LOG)/views.inputs | $(ECO_LOG)/6_final.odb
-	$(ECO_LOG_STAGE_ENV) $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_LOG)/6_final.log
-	$(ECO_LOG_STAGE_ENV) ECT_THREADS=$(HALF_THREADS) ECT_CORNER=slow $(OPENROAD) flow/corner_views.tcl > $(ECO_LOG)/views_slow.log 2>&1 & slow=$$!; \
-	$(ECO_LOG_STAGE_ENV) ECT_THREADS=$(HALF_THREADS) ECT_CORNER=fast $(OPENROAD) flow/corner_views.tcl > $(ECO_LOG)/views_fast.log 2>&1 & fast=$$!; \
-	wait $$slow; slow_status=$$?; wait $$fast; fast_status=$$?; cat $(ECO_LOG)/views_slow.log $(ECO_LOG)/views_fast.log; \
-	(( slow_status == 0 && fast_status == 0 ))
-	python3 scripts/check_views.py --views $(ECO_LOG)/views
-
-eco-log-views: $(ECO_LOG)/6_final.gds
-
-# Own checks of the ECO's database, as for the release
-ECO_LOG_OWN_CHECKS := \
-	"ECT_DB=$(ECO_LOG)/6_final.odb ECT_THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl" \
-	"ECT_DB=$(ECO_LOG)/6_final.odb $(OPENROAD) scripts/utilization.tcl" \
-	"python3 scripts/scan_shift.py --build $(ECO_LOG) --database $(ECO_LOG)/6_final.odb" \
-	"python3 scripts/read_latency.py --database $(ECO_LOG)/6_final.odb" \
-	"scripts/reset_xcheck.sh --design eco/design.json --work $(ECO_LOG)/reset"
-
-run_eco_log_own_checks = failed=0; for check in $(ECO_LOG_OWN_CHECKS); do \
-	  echo "own-checks: $$check"; \
-	  bash -c "$$check" || { echo "own-checks: FAIL $$check"; failed=1; }; \
-	done; exit $$failed
-
-eco-log-own-checks: $(ECO_LOG)/6_final.gds
-	@$(run_eco_log_own_checks)
-
-eco-log-signoff: $(ECO_LOG)/6_final.gds
-	($(run_eco_log_own_checks)) > $(ECO_LOG)/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/ect_eco_log.toml $(ECO_LOG_SIGNOFF_ARGS) || status=1; \
-	wait $$checks || checks_status=1; cat $(ECO_LOG)/own_checks.log; \
 	if [[ -n "$${checks_status:-}" ]]; then echo "own-checks: FAIL"; fi; \
 	exit $$(( $${status:-0} || $${checks_status:-0} ))

@@ -44,7 +44,8 @@
       "+test=protocol",
       "+test=registers",
       "+test=resets",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=log_sweep"
     ]
   },
   "spec": "doc/specification.rst",

@@ -78,8 +78,8 @@ if {$ports < [llength $region_order]} {
 }
 
 # Give chains to the region whose chains are longest until every chain fits
-# the limit. With too few ports the longest chain ends over the limit, and the
-# shortfall is reported.
+# the limit. With too few ports the longest chain would end over the limit,
+# and the stage stops with the shortfall.
 set limit 1000
 set chains_of [dict create]
 foreach region $region_order {
@@ -110,8 +110,7 @@ foreach region $region_order {
   incr needed [expr {([llength [dict get $members $region]] + $limit - 1) / $limit}]
 }
 if {$longest > $limit} {
-  puts "scan stitch: WARNING longest chain $longest flops, over the $limit-flop limit"
-  puts "scan stitch: WARNING $needed chains would fit the limit, and the block has $ports scan port pairs"
+  error "scan stitch: longest chain $longest flops, over the $limit-flop limit; $needed chains would fit the limit, and the block has $ports scan port pairs"
 }
 
 # Note the centre of each flop in microns

@@ -1,5 +1,6 @@
 """Ironwork-ECT reference model."""
 
+from collections import deque
 from dataclasses import dataclass
 
 # Field GF(2^8)
@@ -318,3 +319,64 @@ def event_log_entry(tag, records):
 
 def is_logged(status):
     return status in ("corrected", "uncorrectable")
+
+
+# Event log and its register protocol
+LOG_LINES = 256
+
+
+class EventLog:
+    """Log entries and read mark. Version 1 is release 1.3, whose read removes."""
+
+    def __init__(self, version=2, lines=LOG_LINES):
+        self.version = version
+        self.lines = lines
+        self.entries = deque()
+        self.marked = False
+        self.dropped = 0
+
+    @property
+    def count(self):
+        return len(self.entries)
+
+    def event(self, entry):
+        if len(self.entries) < self.lines:
+            self.entries.append(entry)
+            return True
+        self.dropped = min(self.dropped + 1, 0xFFFFFFFF)
+        return False
+
+    def cycle(self, entry=None, remove=False):
+        """An event and a removal in one core cycle. The event finds the count
+        of the cycle's start, so it is taken first. Returns (logged, reg_err)."""
+        logged = entry is not None and self.event(entry)
+        return logged, self.remove() if remove else None
+
+    def read(self):
+        if not self.entries:
+            self.marked = False
+            return 0
+        if self.version == 1:
+            return self.entries.popleft()
+        self.marked = True
+        return self.entries[0]
+
+    def remove(self):
+        """Write of LOG_DATA. Returns reg_err."""
+        if self.version == 1 or not self.marked:
+            return 1
+        self.entries.popleft()
+        self.marked = False
+        return 0
+
+    def clear_dropped(self):
+        self.dropped = 0
+
+    def core_reset(self):
+        self.entries.clear()
+        self.marked = False
+        self.dropped = 0
+
+    def mgmt_reset(self):
+        # The log and its mark are in the core domain
+        pass

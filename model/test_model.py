@@ -483,11 +483,149 @@ def test_event_log(checker):
                   [False, True, True, False])
 
 
+ABANDON_POINTS = (None, ("read", False), ("read", True), ("remove", False), ("remove", True))
+
+
+def take_entry(log, abandon=None):
+    """Read and remove as the host does, repeating an access that a mgmt reset
+    abandons (before or after the core side performed it). Returns the entry
+    recorded, or 0 for an empty log."""
+    def access(name, action):
+        if abandon == (name, True):
+            action()
+        if abandon is not None and abandon[0] == name:
+            log.mgmt_reset()
+        return action()
+
+    entry = access("read", log.read)
+    if entry and log.version != 1:
+        access("remove", log.remove)
+    return entry
+
+
+def test_log_protocol(checker, version):
+    checker.section("event log register protocol")
+    log = model.EventLog(version)
+    checker.equal("read of an empty log", (log.read(), log.marked), (0, False))
+    checker.equal("removal from an empty log refused", log.remove(), 1)
+    for entry in (0x101, 0x202, 0x303):
+        log.event(entry)
+    checker.equal("removal before any read refused", (log.remove(), log.count), (1, 3))
+    checker.equal("read returns the oldest entry", log.read(), 0x101)
+    checker.equal("second read returns it again", (log.read(), log.count), (0x101, 3))
+    log.mgmt_reset()
+    checker.equal("mark kept through a mgmt reset", log.marked, True)
+    checker.equal("removal of the marked entry", (log.remove(), log.count), (0, 2))
+    checker.equal("removal after a removal refused", (log.remove(), log.count), (1, 2))
+    checker.equal("next read", log.read(), 0x202)
+    log.core_reset()
+    checker.equal("core reset empties the log and clears the mark", (log.count, log.marked), (0, False))
+    log.event(0x404)
+    checker.equal("removal after a core reset refused", (log.remove(), log.count), (1, 1))
+
+    log = model.EventLog(version)
+    for entry in range(1, model.LOG_LINES + 1):
+        log.event(entry)
+    checker.equal("event with 256 entries held dropped", (log.event(0x999), log.dropped), (False, 1))
+    log.read()
+    checker.equal("removal in the cycle of a dropped event",
+                  (log.cycle(0x998, remove=True), log.count, log.dropped), ((False, 0), 255, 2))
+    checker.equal("next event logged", (log.event(0x997), log.count), (True, 256))
+    log.clear_dropped()
+    log.read()
+    log.remove()
+    log.read()
+    checker.equal("removal and log write in one cycle", (log.cycle(0x996, remove=True), log.count),
+                  ((True, 0), 255))
+    checker.equal("LOG_DROPPED cleared", log.dropped, 0)
+
+    old = model.EventLog(1)
+    old.event(0x101)
+    old.event(0x202)
+    checker.equal("release 1.3: read removes", (old.read(), old.count), (0x101, 1))
+    checker.equal("release 1.3: LOG_DATA write refused", (old.remove(), old.count), (1, 1))
+
+
+def test_log_host(checker, rng, version):
+    checker.section("log entries reach the host once through mgmt resets")
+    for marked in (False, True):
+        for abandon in ABANDON_POINTS:
+            log = model.EventLog(version)
+            for entry in (0x101, 0x202, 0x303):
+                log.event(entry)
+            if marked:
+                log.read()
+            taken = [take_entry(log, abandon)]
+            while taken[-1]:
+                taken.append(take_entry(log))
+            checker.equal(f"abandoned {abandon}, mark {marked}", taken, [0x101, 0x202, 0x303, 0])
+
+    # Release 1.3 loses the entry of a read abandoned after it was performed
+    lost = []
+    for abandon in ABANDON_POINTS:
+        log = model.EventLog(1)
+        for entry in (0x101, 0x202):
+            log.event(entry)
+        if take_entry(log, abandon) != 0x101:
+            lost.append(abandon)
+    checker.equal("release 1.3 loses an entry only after a performed read", lost, [("read", True)])
+
+    # Random traffic, resets and abandoned accesses
+    log = model.EventLog(version)
+    logged = []
+    taken = []
+    serial = 0
+    dropped = 0
+    for step in range(20000):
+        # alternate busy spells, which fill the log, with quiet ones
+        choice = rng.randrange(100)
+        if choice < (90 if step // 2000 % 2 else 40):
+            serial += 1
+            if log.event(serial):
+                logged.append(serial)
+            else:
+                dropped += 1
+        elif choice < 99:
+            entry = take_entry(log, rng.choice(ABANDON_POINTS))
+            if entry:
+                taken.append(entry)
+        else:
+            checker.equal("entries held before a core reset", log.count, len(logged) - len(taken))
+            log.core_reset()
+            logged = logged[:len(taken)]
+    entry = take_entry(log)
+    while entry:
+        taken.append(entry)
+        entry = take_entry(log)
+    checker.equal("every logged event taken once, in order", taken, logged)
+    checker.check("some events dropped", dropped > 0)
+    checker.note(f"{serial} events, {len(logged)} taken, {dropped} dropped, the rest cleared by core resets")
+
+
+def case_folder():
+    """The model's own tests/cases, else one above the working directory.
+    The ECO copy under build/ holds no tests/, and build/ can be a link into
+    a cache, so the shell's path is searched as well."""
+    if os.path.isdir(gen_cases.CASE_DIR):
+        return gen_cases.CASE_DIR
+    folder = os.environ.get("PWD", os.getcwd())
+    while True:
+        candidate = os.path.join(folder, "tests", "cases")
+        if os.path.isdir(candidate):
+            return candidate
+        if os.path.dirname(folder) == folder:
+            return gen_cases.CASE_DIR
+        folder = os.path.dirname(folder)
+
+
 def test_vector_files(checker):
     checker.section("tests/cases against model/gen_cases.py")
+    folder = case_folder()
+    if folder != gen_cases.CASE_DIR:
+        checker.note(f"vector files from {folder}")
     files, _ = gen_cases.build_files()
     for name, text in sorted(files.items()):
-        path = os.path.join(gen_cases.CASE_DIR, name)
+        path = os.path.join(folder, name)
         if not os.path.exists(path):
             checker.check(f"{name} present", False, "missing, run model/gen_cases.py")
             continue
@@ -500,7 +638,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--break-signature", action="store_true",
                         help="use a signature that is a weight-2 syndrome; the test must fail")
+    parser.add_argument("--break-log", action="store_true",
+                        help="use release 1.3's log read, which removes; the test must fail")
     args = parser.parse_args()
+
+    # swap in the old log protocol to prove the log checks can fail
+    log_version = 2
+    if args.break_log:
+        log_version = 1
+        print("--break-log: LOG_DATA read removes the entry as in release 1.3, expect FAIL")
 
     # swap in a colliding signature to prove the checks can fail
     if args.break_signature:
@@ -524,6 +670,8 @@ def main():
     test_read_line(checker, rng)
     test_write_line(checker, rng)
     test_event_log(checker)
+    test_log_protocol(checker, log_version)
+    test_log_host(checker, rng, log_version)
     test_vector_files(checker)
     checker.finish_section()
 

@@ -111,6 +111,8 @@ module ect #(
   logic log_enable;
   logic log_pop;
   logic log_pop_done;
+  logic log_remove;
+  logic log_marked;
   logic [31:0] log_data;
   logic [8:0] log_count;
   logic [31:0] log_dropped;
@@ -345,6 +347,8 @@ module ect #(
     .pop(log_pop),
     .pop_done(log_pop_done),
     .pop_data(log_data),
+    .remove(log_remove),
+    .marked(log_marked),
     .count(log_count),
     .dropped(log_dropped),
     .clear_dropped(log_clear_dropped)
@@ -376,6 +380,8 @@ module ect #(
     .log_pop(log_pop),
     .log_pop_done(log_pop_done),
     .log_data(log_data),
+    .log_remove(log_remove),
+    .log_marked(log_marked),
     .log_count(log_count),
     .log_dropped(log_dropped),
     .log_clear_dropped(log_clear_dropped)

@@ -8,6 +8,8 @@ module ect_event_log (
   input  logic        pop,
   output logic        pop_done,
   output logic [31:0] pop_data,
+  input  logic        remove,
+  output logic        marked,
   output logic [8:0]  count,
   output logic [31:0] dropped,
   input  logic        clear_dropped
@@ -31,9 +33,10 @@ module ect_event_log (
   assign drop = write && full;
   assign read_start = pop && !reading && !accept && !empty;
 
-  // The read pointer moves only if the pop is still asserted when the data is
-  // returned. A pop withdrawn by a reset of the handshake then loses no entry.
-  assign commit = pop && reading;
+  // A read leaves the entry in place and marks it as read. Only a removal of a
+  // marked entry moves the read pointer, so a read or removal abandoned by a
+  // reset of the handshake loses no entry and a repeated removal removes none.
+  assign commit = remove && marked;
 
   // Answer the pop
   assign pop_done = pop && (reading || empty);
@@ -64,6 +67,15 @@ module ect_event_log (
       end
       count <= count + {8'd0, accept} - {8'd0, commit};
       reading <= read_start;
+    end
+  end
+
+  // Mark the oldest entry once a read has returned it
+  always_ff @(posedge clock) begin
+    if (reset || commit) begin
+      marked <= 1'b0;
+    end else if (pop && reading) begin
+      marked <= 1'b1;
     end
   end
 

@@ -25,6 +25,8 @@ module ect_regs #(
   output logic        log_pop,
   input  logic        log_pop_done,
   input  logic [31:0] log_data,
+  output logic        log_remove,
+  input  logic        log_marked,
   input  logic [8:0]  log_count,
   input  logic [31:0] log_dropped,
   output logic        log_clear_dropped
@@ -37,7 +39,7 @@ module ect_regs #(
   localparam logic [15:0] LOG_COUNT_ADDRESS = 16'h0028;
   localparam logic [15:0] LOG_DATA_ADDRESS = 16'h002C;
   localparam logic [15:0] LOG_DROPPED_ADDRESS = 16'h0030;
-  localparam logic [31:0] ID_VALUE = {16'h4543, 8'h01, 8'(DECODERS)};
+  localparam logic [31:0] ID_VALUE = {16'h4543, 8'h02, 8'(DECODERS)};
   localparam int COUNTERS = 6;
 
   logic                      mgmt_reset_seen;
@@ -121,7 +123,7 @@ module ect_regs #(
         read_value = {23'd0, log_count};
       end
       LOG_DATA_ADDRESS: begin
-        access_valid = !held_write;
+        access_valid = !held_write || log_marked;
       end
       LOG_DROPPED_ADDRESS: begin
         read_value = log_dropped;
@@ -185,6 +187,7 @@ module ect_regs #(
   end
 
   assign log_clear_dropped = write_start && address == LOG_DROPPED_ADDRESS;
+  assign log_remove = write_start && address == LOG_DATA_ADDRESS;
 
   // Collect counter events
   assign increment[0] = {1'b0, read_corrected};

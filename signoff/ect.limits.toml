@@ -1,7 +1,8 @@
 # Link ECC translator: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000
+# Planned size: the requirements' about 50,000 placed instances
+cells = 50000
 
 [limits]
 ir_drop_pct = 2.5

@@ -11,7 +11,7 @@ module scan_shift_tb;
   localparam real MGMT_HALF_PERIOD = 5.0;
   localparam real SCAN_HALF_PERIOD = 5.0;
   localparam real RESET_LENGTH = 40.0;
-  localparam logic [31:0] ID_VALUE = 32'h4543_0102;
+  localparam logic [31:0] ID_VALUE = 32'h4543_0202;
 
   logic core_clk = 1'b0;
   logic mgmt_clk = 1'b0;
