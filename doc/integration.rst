@@ -103,7 +103,7 @@ Reset           Minimum length  Domain leaves reset
 ``mgmt_rst_n``  40 ns           at the second or third ``mgmt_clk`` edge after the pin rises
 ==============  ==============  ===========================================================
 
-The minimum of 40 ns is four ``mgmt_clk`` periods or 44 ``core_clk`` cycles. You can release the two resets in either order. While the management side sees the core reset, it answers each access, and one pending when the reset began, with ``reg_err``.
+The minimum of 40 ns is four ``mgmt_clk`` periods or 44 ``core_clk`` cycles. You can release the two resets in either order. While the management side sees the core reset, it answers each access, and one pending when the reset began, with ``reg_err``, except as *Interface*, section Where requests meet, row "Register handshake and ``core_rst_n``", states.
 
 While the core domain is in reset, the block drives ``mc_rd_credit``, ``d2d_wr_credit``, ``d2d_rd_valid`` and ``mc_wr_valid`` low and ignores every notice, valid and credit. Lines in flight are lost. The controller and the adapter must reset their credit state with ``core_rst_n`` and drive no notice, valid or credit that the block would sample before the fourth ``core_clk`` edge after ``core_rst_n`` rises. A ``mgmt_rst_n`` alone leaves the register port idle with ``reg_ack`` low, and the host must lower ``reg_req`` while it is asserted. See *Specification*, section Resets, and *Interface*, section Resets at the ports.
 
@@ -154,7 +154,7 @@ The pitch is that of a ``VDD`` and ``VSS`` pair, and the spacing lies between th
 Routing layers
 ==============
 
-Signals route on M2 to M7, and M1 carries only the rails and cell pins. The routing stage keeps clock nets on M4 to M7, and the clock trunk nets carry a non-default rule of twice the width and spacing on M6 and M7. Nothing in the block is drawn above M7. The abstract covers M1 to M7 with obstructions over the whole outline, so the top level may route over the block on M8 and M9 only.
+Signals route on M2 to M7, and M1 carries only the rails and cell pins. The routing stage keeps clock nets on M4 to M7, and the clock trunk nets carry a non-default rule of three times the minimum width and twice the minimum spacing on M6 and M7. Nothing in the block is drawn above M7. The abstract covers M1 to M7 with obstructions over the whole outline, so the top level may route over the block on M8 and M9 only.
 
 Port timing
 ===========

@@ -664,7 +664,7 @@ Where requests meet
      - The order is free. The read returns the value before or after the update.
    * - Register handshake and ``core_rst_n``
      - Access pending when the reset begins, or started while the management side sees the reset
-     - Answered with ``reg_ack``, ``reg_err`` = 1 and ``reg_rdata`` = 0. Whatever the core side had done is cleared by the reset. No access is replayed after the release. An access that starts in the first ``mgmt_clk`` cycles after ``core_rst_n`` rises is refused in the same way until the management side sees the release (at most three ``mgmt_clk`` edges), and is performed normally after that.
+     - Answered with ``reg_ack``, ``reg_err`` = 1 and ``reg_rdata`` = 0, unless the core side had performed it and its answer was already crossing, in which case it is answered normally, as if the reset had come after it. Whatever the core side had done is cleared by the reset. A ``reg_ack`` already high stays high, with its ``reg_rdata`` and ``reg_err``, until ``reg_req`` falls. No access is replayed after the release. An access that starts in the first ``mgmt_clk`` cycles after ``core_rst_n`` rises is refused in the same way until the management side sees the release (at most three ``mgmt_clk`` edges), and is performed normally after that.
    * - Register handshake and ``mgmt_rst_n``
      - Access pending when the reset begins
      - ``reg_ack`` stays low and the access is abandoned. The core side has performed it once or not at all. The host must lower ``reg_req`` while ``mgmt_rst_n`` is asserted, because a request still high after the release is taken as a new access.

@@ -197,7 +197,7 @@ Poison
 
 A read line that leaves poisoned carries its raw data, the CRC of the raw data, and in every word the raw check bits (as stored in the buffer) XOR 0x03, with ``d2d_rd_poison`` set. Every host word then decodes with the syndrome 0x03 whatever its data. The value 0x03 has even weight and is no column, so every word reads as uncorrectable.
 
-A poisoned write line is encoded normally and then has its check symbols 32, 33, 34 and 35 XORed with the reserved signature 0x50, 0x4F, 0x49 and 0x53. The codeword's syndrome is then (0x05, 0x5A, 0x57, 0xAA), which reads back as status 3.
+A poisoned write line is encoded normally and then has its check symbols 32, 33, 34 and 35 of both codewords XORed with the reserved signature 0x50, 0x4F, 0x49 and 0x53. Each codeword's syndrome is then (0x05, 0x5A, 0x57, 0xAA), which reads back as status 3.
 
 This syndrome equals the syndrome of no error of weight one or two. The model's test (``model/test_model.py``) checks this exhaustively, over all 36 positions with 255 values each and all 630 position pairs with 255^2 value pairs. Two things follow. A poisoned codeword read back with one more symbol error decodes as uncorrectable, and a good codeword with up to two symbol errors never decodes as poisoned. Either way the line leaves poisoned.
 
@@ -333,7 +333,7 @@ Every count and the forwarding flop sit in ``ect_flow_control`` on the ungated b
      - 8
      - 128
      - departure (buffer read)
-     - each cycle with ``mc_rd_credit`` high
+     - each edge that sets ``mc_rd_credit``
    * - Read credits held by the controller
      - 8
      - 0
@@ -350,7 +350,7 @@ Every count and the forwarding flop sit in ``ect_flow_control`` on the ungated b
      - ``d2d_wr_credit``
      - accepted ``d2d_wr_valid``
 
-``mc_rd_credit`` is high in every cycle in which owed read credits are nonzero, one credit per cycle. After reset it starts one cycle after the core domain leaves reset and sends 128 credits, and after that one for every departure. Initial and returned credits share the wire, which is why they are counted rather than sent directly. An entry's credit is returned only after the entry has been read.
+``mc_rd_credit`` is registered. It is high in the cycle after each cycle in which owed read credits are nonzero, and the count falls by one at each edge that sets it, so a departure at edge 4 returns its credit in cycle 5. After reset it starts one cycle after the core domain leaves reset and sends 128 credits, and after that one for every departure. Initial and returned credits share the wire, which is why they are counted rather than sent directly. An entry's credit is returned only after the entry has been read.
 
 ``d2d_wr_credit`` is ``mc_wr_credit`` delayed by one cycle. Every write line the adapter sends therefore already owns a place at the controller, and the write path never needs to stall.
 
@@ -402,7 +402,7 @@ Clock structure
 
 ``core_clk`` enters at the centre of the north edge. A root mux (``ect_clock_mux``, an AO22 cell because ASAP7 has no clock mux) and a root buffer feed four regional gates (``ect_clock_gate``, one ICG each for read, buffer, write and control) and a small ungated branch. The ungated branch clocks ``ect_flow_control``, the reset synchronizers and the enable registers. ``mgmt_clk`` passes through its own root mux to ``ect_reg_port``. Each of the 128 line-table entries has its own gate below the buffer region's gated clock.
 
-The clock stage builds this structure without changing its function. The buffer region's gate gets a twin on the same clock, enable and scan enable, which drives the table's entry gates and leaves the gate itself only its spine. Each regional gate and the ungated head drive a spine, a balanced binary tree of buffers east and west along the strip in the north band, ending in up to 16 taps. The twin drives the table's entry taps directly. The tree builder makes only the leaf trees below the taps. Each entry gate is cloned for every tap slice that holds some of its registers, and split into copies of at most eight registers. Trim buffers in series ahead of the taps and the entry gate copies bring every branch close to the latest mean arrival. The root, the gates, the spine, the trims and the leaf buffers are SLVT. Clock nets route on M4 to M7, and the trunk nets carry a non-default rule of twice the width and spacing on M6 and M7. *Clock trunk* gives the cells, their names and the measurements.
+The clock stage builds this structure without changing its function. The buffer region's gate gets a twin on the same clock, enable and scan enable, which drives the table's entry gates and leaves the gate itself only its spine. Each regional gate and the ungated head drive a spine, a balanced binary tree of buffers east and west along the strip in the north band, ending in up to 16 taps. The twin drives the table's entry taps directly. The tree builder makes only the leaf trees below the taps. Each entry gate is cloned for every tap slice that holds some of its registers, and split into copies of at most eight registers. Trim buffers in series ahead of the taps and the entry gate copies bring every branch close to the latest mean arrival. The root, the gates, the spine, the trims and the leaf buffers are SLVT. Clock nets route on M4 to M7, and the trunk nets carry a non-default rule of three times the minimum width and twice the minimum spacing on M6 and M7. *Clock trunk* gives the cells, their names and the measurements.
 
 A chain of buffers after the mgmt mux delays the ``mgmt_clk`` tree. In shift, ``scan_clk`` drives both trees, and the chain makes the mgmt registers clock with the ``core_clk`` registers, so that the handshake synchronizers between them meet hold. In func the ``mgmt_clk`` budgets count from the mgmt tree's own mean arrival and the crossings are bounded without clock latency, so the delay costs nothing there.
 
@@ -453,7 +453,7 @@ Fewer than 200 ``core_clk`` flops are ungated, so more than 98% are behind a reg
 Resets
 ======
 
-``core_rst_n`` and ``mgmt_rst_n`` are active low. Each enters its own domain through ``ect_reset_sync``, which asserts asynchronously and releases through two flops. Every other control flop uses that output as a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. Datapath registers and macro contents are not reset. Each reset also crosses into the other domain through an ordinary two-flop synchronizer of both edges, and the handshake flops on both sides are reset by either reset. The core side's request detector sits one stage behind its mgmt-reset synchronizer, so the handshake flops see the reset before any toggle change that it causes. The held address and data stay stable until the other domain has seen the reset.
+``core_rst_n`` and ``mgmt_rst_n`` are active low. Each enters its own domain through ``ect_reset_sync``, which asserts asynchronously and releases through two flops. Every other control flop uses that output as a synchronous reset, because ASAP7 has no scan flop with an asynchronous reset. Datapath registers and macro contents are not reset. Each reset also crosses into the other domain through an ordinary two-flop synchronizer of both edges, and the toggles of the handshake on both sides are reset by either reset. The core side's request detector sits one stage behind its mgmt-reset synchronizer, so the handshake flops see the reset before any toggle change that it causes. The held address and data stay stable until the other domain has seen the reset.
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +464,7 @@ Resets
      - Other domain
    * - ``core_rst_n`` alone
      - Counters, control register, log pointers and mark, buffer pointers, table state, credit counts and valid bits reset. Lines in flight are lost. Valids, notices and credits are ignored, and no valid or credit is sent.
-     - The handshake is reset. Every access while the management side sees the core reset, and one pending when it began, is answered with ``reg_err``.
+     - The handshake is reset. Every access while the management side sees the core reset, and one pending when it began, is answered with ``reg_err``, as *Interface*, section Where requests meet, row "Register handshake and ``core_rst_n``", states with its exception.
    * - ``mgmt_rst_n`` alone
      - The register port is idle with ``reg_ack`` low.
      - The core side of the handshake is reset and the control gate is held open until it is. Core registers, counters, the log, its mark and traffic are untouched. An access in progress is abandoned.
