@@ -96,7 +96,8 @@ $(BUILD)/3_place_ci.odb: $(BUILD)/place_ci.inputs | $(BUILD)/2_floorplan.odb
 ci:
 	$(MAKE) -j4 -Oline ci-model ci-bench ci-flow
 	signoff run signoff/ect.toml --early $(BUILD)/3_place_ci.odb
-	ECT_DB=$(BUILD)/3_place_ci.odb ECT_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+	ECT_DB=$(BUILD)/3_place_ci.odb ECT_SETTINGS=flow/config.mk ECT_CHAINS=$(CI_SCAN)/scan_chains.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl
 
 ci-model:
 	python3 model/test_model.py
@@ -105,7 +106,7 @@ ci-bench:
 	signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage --out build/signoff-ci
 
 ci-flow:
-	$(MAKE) THREADS=$(CI_THREADS) $(BUILD)/3_place_ci.odb
+	$(MAKE) THREADS=$(CI_THREADS) $(CI_SCAN)/scan_chains.txt
 
 # Scan, clock tree, routing and views
 SCAN_INPUTS := flow/scan_stitch.tcl flow/corners.tcl constraints/func.sdc
@@ -119,6 +120,14 @@ ECO_INPUTS := flow/eco.tcl flow/eco_skew.tcl flow/eco_vt.tcl flow/eco_clock.tcl 
 	flow/picture.tcl flow/picture.py constraints/func.sdc constraints/shift.sdc
 VIEW_INPUTS := flow/final.tcl flow/corner_views.tcl flow/route_picture.py constraints/func.sdc \
 	constraints/shift.sdc scripts/check_views.py
+
+# The scan stage on the CI placement, in a folder of its own, so that the
+# floorplan check holds the chains that the flow's settings give to the limit
+CI_SCAN := $(BUILD)/ci_scan
+$(CI_SCAN)/scan_chains.txt: $(BUILD)/3_place_ci.odb $(SCAN_INPUTS)
+	mkdir -p $(@D)
+	ln -sfn ../3_place_ci.odb $(@D)/3_place.odb
+	ECT_BUILD=$(@D) ECT_THREADS=$(CI_THREADS) $(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(@D)/3_scan.log
 
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
@@ -279,7 +288,7 @@ $(BUILD)/6_final_picture.png: $(BUILD)/6_final.odb scripts/layout_picture.tcl sc
 # target fails at the end if any of them failed.
 OWN_CHECKS := \
 	"ECT_DB=$(BUILD)/6_final.odb ECT_THREADS=$(THREADS) $(OPENROAD) scripts/clock_report.tcl" \
-	"ECT_DB=$(BUILD)/3_place.odb ECT_SETTINGS=flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl" \
+	"ECT_DB=$(BUILD)/3_place.odb ECT_SETTINGS=flow/config.mk ECT_CHAINS=$(BUILD)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl" \
 	"ECT_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/utilization.tcl" \
 	"python3 scripts/scan_shift.py --build $(BUILD) --database $(BUILD)/6_final.odb" \
 	"python3 scripts/read_latency.py --database $(BUILD)/6_final.odb" \

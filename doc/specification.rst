@@ -584,4 +584,4 @@ RTL freeze
 
 The RTL is frozen at commit 9a17b81. From then on an RTL change needs a reason from a timing or sign-off report, a review finding or a failing test, and the reason is written in its commit message and in a record under ``runs/``. Continuous integration runs the coverage check from the freeze on.
 
-Release 1.4 changes the log's register protocol without touching ``rtl/``. Its RTL, testbench and model changes are patches in ``eco/`` that ``make`` applies to a copy, and the change is built as a functional ECO on release 1.3's routed database, so that ``make`` still rebuilds release 1.3 as it was signed off. *Log removal ECO* gives the plan.
+The RTL changed once after the freeze, at commit 2f80389, for the log's mark and removal (*Interface*, section Reading the log). Its reason is a failing test: on the frozen RTL, ``test=log_sweep`` loses a log entry that a read abandoned by ``mgmt_rst_n`` had taken (run log-sweep-01). The layout is built from synthesis with the changed RTL. *Log removal ECO* tells of the functional ECO that was tried first and is no longer used.

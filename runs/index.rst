@@ -908,3 +908,13 @@ reached, so the figure does not exist.
      - 212 (router)
      - \-
      - ``eco-log-01.rst``
+   * - scan-limit-01
+     - 2f80389 and the next commit
+     - the scan chain limit checks on run fresh-08's placement and chain list: pass on it, fail on a list with two chains joined, on no list, and in the scan stage with eight port pairs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``scan-limit-01.rst``

@@ -170,6 +170,7 @@ puts "  [dict get $counts north] north, [dict get $counts south] south, [dict ge
 puts "check: scan flops"
 set scan 0
 set synchronizers 0
+set scan_names [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(DFF|SDF|DHL|DLL)} $master]} {
@@ -177,6 +178,7 @@ foreach inst [$block getInsts] {
   }
   if {[string match SDFH* $master]} {
     incr scan
+    dict set scan_names [string map {\\ ""} [$inst getName]] 0
   } elseif {[string match {*_sync.first*} [$inst getName]] || [string match DFFASR* $master]} {
     incr synchronizers
   } else {
@@ -187,6 +189,66 @@ set share [expr {$scan + $synchronizers ? 100.0 * $scan / ($scan + $synchronizer
 puts [format "  %d scan flops, %d synchronizer flops, %.2f%% scan" $scan $synchronizers $share]
 if {!$scan} {
   fail "the design has no scan flops"
+}
+
+# Check the chains that the scan stage listed for this placement (ECT_CHAINS)
+# against *Specification*, section Scan: sixteen chains of at most 1,000
+# flops, one per scan port pair, which together hold every scan flop once
+set limit 1000
+puts "check: scan chains"
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL" && [$block findBTerm "scan_out\[$ports\]"] ne "NULL"} {
+  incr ports
+}
+if {![info exists ::env(ECT_CHAINS)]} {
+  fail "ECT_CHAINS names no chain list"
+} elseif {![file readable $::env(ECT_CHAINS)]} {
+  fail "chain list $::env(ECT_CHAINS) is missing"
+} else {
+  set listing [open $::env(ECT_CHAINS)]
+  set chains {}
+  set number 0
+  foreach line [split [read $listing] "\n"] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s*$} $line -> index region length]} {
+      lappend chains [list $index $region $length 0]
+    } elseif {[regexp {^(\S+)\s*$} $line -> flop] && [llength $chains]} {
+      lset chains end 3 [expr {[lindex $chains end 3] + 1}]
+      if {![dict exists $scan_names $flop]} {
+        fail "chain list line $number: $flop is not a scan flop of this database"
+      } elseif {[dict get $scan_names $flop]} {
+        fail "chain list line $number: $flop is listed twice"
+      } else {
+        dict set scan_names $flop 1
+      }
+    } else {
+      fail "chain list line $number is not understood: $line"
+    }
+  }
+  close $listing
+  set longest 0
+  set listed 0
+  foreach chain $chains {
+    lassign $chain index region length count
+    if {$count != $length} {
+      fail "chain $index ($region) lists $count flops for a length of $length"
+    }
+    if {$count > $limit} {
+      fail "chain $index ($region) has $count flops, over the $limit-flop limit"
+    }
+    set longest [expr {max($longest, $count)}]
+    incr listed $count
+  }
+  if {[llength $chains] != $ports} {
+    fail "[llength $chains] chains listed for $ports scan port pairs"
+  }
+  if {$listed != $scan} {
+    fail "the chains hold $listed flops of the $scan scan flops"
+  }
+  puts "  [llength $chains] chains for $ports scan port pairs, $listed flops, longest $longest, limit $limit"
 }
 
 if {[llength $failures]} {

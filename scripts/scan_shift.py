@@ -12,6 +12,8 @@ import sys
 
 WORK = "build/scan"
 THREADS = 4
+# Specification, section Scan: sixteen chains of at most 1,000 flops
+CHAIN_LIMIT = 1000
 
 
 def say(text):
@@ -189,6 +191,8 @@ def main():
     parser.add_argument("--build", default="build/ect", help="folder with scan_chains.txt")
     parser.add_argument("--database", default="build/ect/6_final.odb", help="database whose netlist is shifted")
     parser.add_argument("--break", dest="cut", action="store_true", help="cut one chain link first")
+    parser.add_argument("--join", action="store_true",
+                        help="join the two longest listed chains into one first, to see the limit check fail")
     options = parser.parse_args()
     os.chdir(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
@@ -211,11 +215,21 @@ def main():
     chains = read_chains(chain_file)
     if not chains:
         fail(f"no chain in {chain_file}")
+    if options.join:
+        first, second = sorted(range(len(chains)), key=lambda index: chains[index]["length"])[-2:]
+        say(f"join: chains {first} and {second} listed as one")
+        chains[first]["length"] += chains[second]["length"]
+        chains[first]["flops"] += chains[second]["flops"]
+        del chains[second]
     for index, chain in enumerate(chains):
         if chain["length"] != len(chain["flops"]):
             fail(f"chain {index} lists {len(chain['flops'])} flops for a length of {chain['length']}")
+    over = [index for index, chain in enumerate(chains) if chain["length"] > CHAIN_LIMIT]
+    if over:
+        fail(f"{len(over)} of {len(chains)} chains over the {CHAIN_LIMIT}-flop limit (chain "
+             f"{', '.join(map(str, over))}), the longest at {max(chains[index]['length'] for index in over)} flops")
     say(f"{len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, "
-        f"longest {max(chain['length'] for chain in chains)}")
+        f"longest {max(chain['length'] for chain in chains)}, limit {CHAIN_LIMIT}")
 
     work = os.path.join(WORK, "break" if options.cut else "shift")
     os.makedirs(work, exist_ok=True)

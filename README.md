@@ -55,7 +55,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, the same for the log removal ECO's patched copy (`signoff/ect_eco_log.toml`) with its model's self-test, synthesis and a plain global placement on 15 threads, `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check.
+It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, synthesis and a plain global placement on 15 threads, the scan stage on that placement (in `build/ect/ci_scan/`), `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check, which holds the chains that the scan stage listed to the limit.
 
 Other targets:
 
@@ -64,23 +64,20 @@ Other targets:
 | `make synth` | ORFS synthesis at the slow corner, `build/ect/synth.v` |
 | `make floorplan` | the fixed outline, macros, pins, power grid, tie cells and scan swap, `build/ect/2_floorplan.odb` |
 | `make place` | port buffers and timing-driven placement with repair, `build/ect/3_place.odb` |
-| `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` |
+| `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` and the chain list `build/ect/scan_chains.txt`; the stage stops if the longest chain would exceed 1,000 flops |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
 | `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then up to three func rounds that mend clock-pin slew and repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
-| `make` or `make views` | GDS and the hand-off views under `build/ect/views/` and, for the log removal ECO, under `build/ect_eco_log/views/`, read back by `scripts/check_views.py` |
-| `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run, then the log removal ECO and its sign-off with its own checks, and both verdicts. `SIGNOFF_ARGS=--record` records both runs in `runs/signoff.csv` |
-| `make eco-log-src` | the copy of `rtl/`, `tb/` and `model/` with the patches of `eco/` applied, `build/ect_eco_log/src/` |
-| `make eco-log` | the log removal ECO on `build/ect/6_final.odb`, which it leaves untouched: synthesis of the patched RTL, the plan (`flow/eco_log_plan.py`), the edit, route, extraction and timing (`flow/eco_log.tcl`), `build/ect_eco_log/6_final.odb` |
-| `make eco-log-views`, `make eco-log-signoff` | the ECO's hand-off views under `build/ect_eco_log/views/`, and its sign-off (`signoff/ect_eco_log.toml`) with its own checks |
+| `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
+| `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run; make fails if either fails. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
 | `make layout-picture` | a picture of the routed layout with the macros, the registers coloured by clock region and the clock trunk, `build/ect/6_final_picture.png` |
 
 Each stage reruns only when the content of its scripts, constraints or settings changes, or that of a stage before it, so a fresh checkout over a kept `build/` reruns nothing. The flow runs on 14 threads (`THREADS`), and the count is part of every stage's inputs, since a run repeats exactly only at a fixed count. `flow/background.sh TARGET` starts a target in the background with its process id in `build/ect/TARGET.pid`, and `flow/stop.sh TARGET` ends it by that id.
 
-The own checks measure what `signoff` does not: insertion delay, skew, trunk spread and port-register spread per region, gated share and SLVT share (`scripts/clock_report.tcl`), starting utilization, pin sides, macros and scan flops on the placed database (`scripts/check_floorplan.tcl`), final utilization (`scripts/utilization.tcl`), a scan shift through every chain of the final netlist (`scripts/scan_shift.py`), the read latency at the ports of the final netlist (`scripts/read_latency.py`) and a four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`). Each was seen to fail on a bad input (`--break`, `--limit` or an `ECT_TARGET_*` override).
+The own checks measure what `signoff` does not: insertion delay, skew, trunk spread and port-register spread per region, gated share and SLVT share (`scripts/clock_report.tcl`), starting utilization, pin sides, macros, scan flops and the chain list against sixteen chains of at most 1,000 flops on the placed database (`scripts/check_floorplan.tcl`), final utilization (`scripts/utilization.tcl`), a scan shift through every chain of the final netlist, each first held to 1,000 flops (`scripts/scan_shift.py`), the read latency at the ports of the final netlist (`scripts/read_latency.py`) and a four-state reset simulation in Icarus (`scripts/reset_xcheck.sh`). Each was seen to fail on a bad input (`--break`, `--join`, `--limit`, an `ECT_TARGET_*` override or a chain list with two chains joined).
 
-The RTL is frozen at commit 9a17b81. An RTL change after it needs a reason from a report, a review finding or a failing test, given in its commit and in `runs/`.
+The RTL is frozen at commit 9a17b81. An RTL change after it needs a reason from a report, a review finding or a failing test, given in its commit and in `runs/`. The one change since, at commit 2f80389, is the log's mark and removal, whose failing test is `test=log_sweep` (run log-sweep-01).
 
 ## Layout of the repository
 
