@@ -260,3 +260,22 @@ patched model's self-test ran beside the release configuration's::
 
 The lock check is not applicable in a clone outside the project's folder,
 as in every earlier CI run.
+
+Run ci-22 on a fresh clone of commit b4c3c16 passed in 7 minutes; its lines
+were those of run ci-21.
+
+Run ci-23 on a fresh clone of commit 17edb8a, with an empty HOME, passed in 7
+minutes, niced beside run fresh-08's placement and clock stage. It is the
+first with the log's mark and removal in ``rtl/`` and ``test=log_sweep`` in
+the bench list, without the ECO's configuration, and with the scan stage on
+CI's placement and the floorplan check on its chain list::
+
+  PASS  bench        14 of 14 items passed, 55 s
+  PASS  coverage     3 of 3 items passed, 61 s
+  PASS  mutants      2 of 2 items passed, 144 s
+  scan stitch: 12706 flops in 16 chains, 0 scan port pairs left tied low
+  PASS  sdc          22 of 22 items passed, 75 s
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 7 minutes

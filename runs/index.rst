@@ -918,3 +918,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``scan-limit-01.rst``
+   * - ci-22, ci-23
+     - b4c3c16, 17edb8a
+     - CI on fresh clones with an empty HOME, passed in 7 minutes each; ci-23 with the repaired log in ``rtl/`` and the chain list checked on CI's own scan stage
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
