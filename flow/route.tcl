@@ -42,8 +42,11 @@ if {[grt::have_routes]} {
   # Derate the lower layers, which carry the rails, most of the pin access and the
   # short nets. The buffer macros block M1 to M4, so M6 alone carries the
   # east-west wires across them and is derated least. At 0.20 on M6, 128 GCells
-  # over and beside ram[3] stayed one track over after 30 rounds.
-  set adjustments {M2 0.40 M3 0.30 M4 0.15 M5 0.20 M6 0.10 M7 0.20}
+  # over and beside ram[3] stayed one track over after 30 rounds. At 0.15 on M4
+  # and 0.10 on M6, 17 GCells in one column at x = 147.1 um, over and beside
+  # ram[3], stayed one horizontal track over after three rounds of 30 (run
+  # fresh-08), so M4 and M6 give up 0.05 less.
+  set adjustments {M2 0.40 M3 0.30 M4 0.10 M5 0.20 M6 0.05 M7 0.20}
   dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -58,9 +58,9 @@ reason = "request and acknowledge toggles of the register handshake, each into a
 
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.held_write"]
+from = ["u_reg_port.held_addr[4]"]
 to = ["scan_out[0]"]
-reason = "held_write is the last flop of the mgmt scan chain in this layout, and scan_out[0] is that chain's output; scan_en holds every flop on D in func, so the port carries no data there, and the func constraints give it core_clk's budget only so that no port is left without one"
+reason = "held_addr[4] is the last flop of the mgmt scan chain in this layout, and scan_out[0] is that chain's output; scan_en holds every flop on D in func, so the port carries no data there, and the func constraints give it core_clk's budget only so that no port is left without one"
 
 [[crossing]]
 scheme = "qualified"
