@@ -928,3 +928,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - fresh-08
+     - 2f80389
+     - one ``make signoff`` from an empty build folder with the repaired log in ``rtl/``: stopped at global route with 16 overflow in one column over ram[3]
+     - \-
+     - \-
+     - \-
+     - 16
+     - \-
+     - \-
+     - ``fresh-08.rst``
