@@ -428,7 +428,7 @@ Rows L1 to L10 come from checking the log removal change of release 1.4 before i
      - The testbench is not patched. The ECO's bench expects ID version 8'h01, expects a read to remove its entry, and lets the mgmt reset sweep lose an entry, so it fails on the patched RTL and tests nothing of the new protocol.
      - serious
      - Patch the bench and the model for the protocol: the host procedure of Reading the log in every log read, the new ID, the refused removals, and a sweep of ``mgmt_rst_n`` over every cycle of a read and of a removal.
-     - Fixed by the bench patch: ``test=registers`` (ID, repeated read, removal before a read, second removal, removal after a core reset, removal on an empty log), ``test=resets`` (LOG_COUNT falls by one after every finished removal) and ``test=log_sweep``. The model's log protocol is tested by ``model/test_model.py`` in the patched copy.
+     - Fixed by the bench patch: ``test=registers`` (ID, repeated read, removal before a read, second removal, removal after a core reset, removal on an empty log), ``test=resets`` (LOG_COUNT falls by one after every finished removal) and ``test=log_sweep``. The model's log protocol is tested by ``model/test_model.py``. The bench and model changes are in ``tb/`` and ``model/`` since commit 2f80389.
    * - L2
      - Reading the log relies on the host keeping the entry from step 1 and its place in the procedure across ``mgmt_rst_n``, and no document says so. A host that starts again at step 1 after a performed removal loses the removed entry.
      - moderate
@@ -438,12 +438,12 @@ Rows L1 to L10 come from checking the log removal change of release 1.4 before i
      - The plan of the ECO is missing: its size, the slack of the new removal path into ``LOG_COUNT`` and the read pointer, and where the mark flop is clocked and scanned.
      - moderate
      - Write the plan with the cell budget from the synthesized difference, the mark flop's clock gate and scan chain, and the timing of the changed paths.
-     - *Log removal ECO* gives the plan, the mark register's clock leaf and scan place, and the planned size. The slack of the changed paths waits for a routed edit (runs eco-log-01 to eco-log-05).
+     - *Log removal ECO* gave the plan, the mark register's clock leaf and scan place, and the planned size, but its route never converged (runs eco-log-01 to eco-log-05). The change is now built from synthesis (commit 2f80389), so the mark register is clocked, scanned and timed by the flow like every other register, and the sign-off times the changed paths with the rest.
    * - L4
      - The ECO's sign-off configuration lacks the crossings, allowances, inserted scan, port budgets and power workload of the release configuration, and has no ``[frozen]`` table or goals.
      - moderate
      - Carry the release configuration's entries over, add ``[frozen]`` on release 1.3's final database and the ECO's goals.
-     - ``signoff/ect_eco_log.toml``.
+     - ``signoff/ect_eco_log.toml``, which judges the ECO only at commit b4c3c16 and has never judged a layout. The layout built from synthesis is judged by ``signoff/ect.toml``.
    * - L5
      - The mark cannot be set while the log is empty, so "a read of an empty log clears the mark" describes a mux term that never changes the flop and costs ECO cells.
      - minor

@@ -107,6 +107,8 @@ The minimum of 40 ns is four ``mgmt_clk`` periods or 44 ``core_clk`` cycles. You
 
 While the core domain is in reset, the block drives ``mc_rd_credit``, ``d2d_wr_credit``, ``d2d_rd_valid`` and ``mc_wr_valid`` low and ignores every notice, valid and credit. Lines in flight are lost. The controller and the adapter must reset their credit state with ``core_rst_n`` and drive no notice, valid or credit that the block would sample before the fourth ``core_clk`` edge after ``core_rst_n`` rises. A ``mgmt_rst_n`` alone leaves the register port idle with ``reg_ack`` low, and the host must lower ``reg_req`` while it is asserted. See *Specification*, section Resets, and *Interface*, section Resets at the ports.
 
+The signed-off layout, release 1.3, loses a log entry on ``mgmt_rst_n``: a ``LOG_DATA`` read that the reset abandons after the core side has performed it takes its entry out of the log, and the repeated read returns the next one. Release 1.4, which ``make`` builds from this commit's RTL, loses none: a ``LOG_DATA`` read marks the oldest entry and leaves it in the log, and only a ``LOG_DATA`` write removes a marked entry, so a host that repeats the access that the reset abandoned, as *Interface*, section Reading the log, asks, takes every entry once. Release 1.4's layout is not signed off (*Open items* below).
+
 Test mode
 =========
 
@@ -125,14 +127,14 @@ A bit reaches ``scan_out[i]`` after as many ``scan_clk`` cycles as chain i has f
 Chains      Flops                                       Per chain
 ==========  ==========================================  ============
 0           register port (``mgmt_clk``)                59
-1           control and ungated (``core_clk``)          405
+1           control and ungated (``core_clk``)          406
 2 and 3     read                                        945
 4 to 11     buffer                                      910
 12          write                                       767
 13 to 15    write                                       768
 ==========  ==========================================  ============
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the scan stage of run place-04, 12,705 flops in all. The chains are stitched by location after placement, and the clock stage then changes the order within each chain so that the flops of one leaf clock net follow each other, without changing a chain's length or ports. The first stages of the two-flop synchronizers and the flops of the reset synchronizers are plain flops and stay out of the chains. The order of the flops in each chain is written to ``build/ect/scan_chains.txt``, which is not among the hand-off views.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the scan stage of run fresh-09, release 1.4's build, 12,706 flops in all (release 1.3: 405 in chain 1 and 12,705 in all); the scan stage stops if a chain would exceed 1,000 flops, and the floorplan check and the scan shift check the list again. The chains are stitched by location after placement, and the clock stage then changes the order within each chain so that the flops of one leaf clock net follow each other, without changing a chain's length or ports. The first stages of the two-flop synchronizers and the flops of the reset synchronizers are plain flops and stay out of the chains. The order of the flops in each chain is written to ``build/ect/scan_chains.txt``, which is not among the hand-off views.
 
 Power
 =====
@@ -265,6 +267,7 @@ To see the check fail, add ``--break``. It then checks a copy of the views in wh
 Open items
 ==========
 
+* Release 1.4, the layout that ``make`` builds from this commit with the log's mark and removal, is not signed off. Its first build (run fresh-08) stopped at global route, and the second (run fresh-09, commit f59904d) had routed with no violation and was in the ECO stage's func rounds, at -71.5 ps of func setup after the first, when this note was written. Its views are not a hand-off. Release 1.3 is the signed-off layout.
 * Release 1.3, run fresh-06's layout at commit 84d593d, is signed off: one ``make signoff`` from an empty build folder (run fresh-06) and ``signoff run --release`` on the same build (run release-1.3) both end with ``SIGNOFF PASS`` (*Release notes*, release 1.3). Release 1.2, run clean-04's layout, was signed off in a build assembled over three make calls, and release 1.1, run eco-10's layout, was signed off with ECO rounds built by earlier commits and adopted. Release 1.0, the older layout of run eco-01, is not signed off.
 * The GDS of release 1.0 breaks DRC, LVS and the router's rules, because the ECO stage wrote its database after extraction had re-encoded the wires. Do not merge that GDS into a tape-out.
 * Small margins in release 1.3 (run fresh-06): func setup +10.3 ps at the slow corner, hold +6.6 ps in func and +3.0 ps in shift at the fast corner, the latter from ``d2d_wr_data[76]`` to ``u_wr_path.in_data[76]``, and port registers 32.2 ps from the mean against 35 ps at the fast corner. Clock-pin slew is 53.4 ps against 60 ps at the typical corner. A top that times the block flat can read hold inside it a few ps worse than the block does alone, so it should check hold at the port registers again, since +3.0 ps is what the block keeps on its own.

@@ -4,6 +4,8 @@ Ironwork-ECT release 1.3
 
 Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). A second such build of the same commit (run fresh-07) gave the same layout, byte for byte, and the same verdict. ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
 
+Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off; the README gives its state. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
+
 Contents
 ========
 
@@ -100,7 +102,7 @@ Open items
 Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
 
 * ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
-* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells, within both.
+* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells; the requirements count placed instances, and release 1.3 places 80,723 standard cells without fill, decap and taps (run fresh-06's clock report), 1.6 times the estimate, so the design is over it. The limits now plan 50,000 cells and the row is gone.
 
 Known weaknesses
 ================
@@ -216,7 +218,7 @@ Open items of 1.2
 Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
 
 * ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
-* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells, within both.
+* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells; the requirements count placed instances, which this figure does not give, and release 1.3's 80,723 placed standard cells (run fresh-06) show that the layouts are over the estimate.
 
 Known weaknesses of 1.2
 -----------------------
@@ -330,7 +332,7 @@ Open items
 Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
 
 * ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
-* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; run signoff-03 counted 58,204 synthesised cells, within both.
+* ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; run signoff-03 counted 58,204 synthesised cells; the requirements count placed instances, which this figure does not give, and release 1.3's 80,723 placed standard cells (run fresh-06) show that the layouts are over the estimate.
 
 Known weaknesses
 ----------------

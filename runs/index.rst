@@ -938,3 +938,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``fresh-08.rst``
+   * - fresh-09
+     - f59904d
+     - one ``make signoff`` from an empty build folder, release 1.4's build: routed with 0 violations; the ECO's first func round read -71.5 ps after its route, and the second was running when recorded
+     - -71.5
+     - -898.8
+     - -3.7
+     - 0
+     - 0 (router)
+     - \-
+     - ``fresh-09.rst``

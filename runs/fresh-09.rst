@@ -1,0 +1,72 @@
+Run fresh-09: release 1.4's build from an empty folder
+======================================================
+
+``flow/background.sh signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit f59904d beside the lock, with a new, empty build folder
+(``/var/cache/ect-fresh09-build``), on 14 threads, started at 19:05 UTC. It
+is the build of release 1.4: the log's mark and removal in ``rtl/``, and the
+global route's derating of run fresh-08's record (M4 0.10, M6 0.05).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished (UTC)
+     - Result
+   * - synthesis and floorplan
+     - 19:08
+     - 61,995 synthesized cells
+   * - placement and scan
+     - 19:18
+     - every database equal to run fresh-08's, byte for byte (``cmp``), and the same chain list
+   * - clock tree
+     - 19:23
+     - equal to run fresh-08's ``4_cts.odb``
+   * - route: pin access, global route with two repairs
+     - 19:56
+     - overflow 0 in one round of congestion iterations, no non-default rule turned off; setup -27.6 ps (tns -43.8 ps) and hold -2.1 ps at global route
+   * - route: detailed route
+     - 20:31
+     - 0 violations; 32,112 after the first iteration
+   * - ECO shift pass, with both extractions
+     - 20:37
+     - shift hold from -45.5 ps on 39 endpoints to +8.0 ps in the repair's view
+   * - ECO func round 1, repairs, shift hold, route, result
+     - 21:28
+     - see below
+   * - ECO func round 2
+     - running
+     -
+
+The worst path at global route ran from ``u_wr_path.syndrome[11]`` to
+``u_wr_path.crc_delta[0]``, with 194.6 ps in one ``XOR2x2`` that drives a
+long net; release 1.3's build read +19.8 ps at the same point.
+
+The first round
+---------------
+
+Before the round the slew session found two clock drivers over the mend's 56 ps
+target at the typical corner, one of them a leaf buffer of the write region at
+70.8 ps, which the round moved 23.5 um to its 16 loads' centre::
+
+  clock slew: typical corner, 12714 clock pins, worst 70.8 ps, 20 over 56.0 ps behind 2 drivers
+  eco func1: before: setup -39.9 ps on 41 endpoints, tns -595.8 ps, hold -5.4 ps on 11 endpoints
+  eco func1: after repair: setup -81.0 ps on 39 endpoints, tns -1844.8 ps, hold 8.0 ps on 0 endpoints
+  eco pick 1: round 1 routed: func setup -71.5 ps (tns -898.8), func hold -3.7 ps, shift hold -3.7 ps, clock-pin slew 59.3 ps with 1 clock drivers over the target
+  eco pick 1: round 1 goes on; margins (setup +0.0 ps, hold +2.0 ps, clock-pin slew 59.0 ps) open
+
+Setup, hold and clock-pin slew all missed the margins, so the threshold trial,
+which the stage tries only when setup alone misses, did not run, and the
+second round started at 21:28 with useful skew at capture flops::
+
+  eco func2: before: setup -71.5 ps on 35 endpoints, tns -898.8 ps, hold -3.7 ps on 2 endpoints
+  eco func2: skew pass 1: 14 flops behind 6 new clock buffers; setup -49.9 ps, hold -3.7 ps
+
+State
+-----
+
+The run had reached no verdict when this record was written. The setup repair
+again ended worse than it started in its own view, as in run eco-13.

@@ -4,19 +4,15 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 ![Routed layout of release 1.3: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture's script from run fresh-06's final database](runs/pictures/fresh-06-layout.png)
 
-Release 1.3 is signed off, and one make call rebuilt it from nothing. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads (run fresh-06), ran synthesis, floorplan, placement, scan, the clock tree, the route, the ECO stage, the views and the sign-off run in 3 hours and 22 minutes, and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)). `signoff run signoff/ect.toml --release` on the same build then passed with `SIGNOFF PASS ect: 29 passed` (run release-1.3, [runs/release-1.3.rst](runs/release-1.3.rst), which gives the time of each stage). A second `make signoff SIGNOFF_ARGS=--record` from a new, empty build folder at commit 84d593d (run fresh-07, [runs/fresh-07.rst](runs/fresh-07.rst)) also ended with `SIGNOFF PASS ect: 28 passed` and every own check passing, in 3 hours and 22 minutes, and every database that its stages wrote equals run fresh-06's byte for byte, so with the same inputs and thread count the flow repeats from synthesis to the verdict. `runs/signoff.csv` holds run fresh-06's figures. The ECO stage ran one func round in both builds: its routed result missed setup alone (-51.1 ps), a trial of the threshold step on its extraction closed it (+10.3 ps with 79 swaps), so the other rounds did not run, and the last step found the latest sink at 337.5 ps and took no trim off. The release notes are [doc/release_notes.rst](doc/release_notes.rst). After the release, commit 3ca7c52 makes the clock stage check its gate names and report its hand-off in one line (design review rows D1 and D4); on the same placement it writes the same clock database, byte for byte (run cts-18, [runs/cts-18.rst](runs/cts-18.rst)), and no other stage has changed since commit 84d593d.
+**Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-Five earlier calls from an empty build folder did not reach a verdict, and each gave the fix that the next one carries. Run fresh-01 at commit c71bfd7 stopped in the last ECO step with DRT-1231 ([runs/fresh-01.rst](runs/fresh-01.rst)); every ECO routing step now shares one recovery. Run fresh-02 was stopped in placement to take the fixes of a check of the ECO changes ([runs/fresh-02.rst](runs/fresh-02.rst)). Run fresh-03 at commit 456d23c was stopped in its second ECO round, when a whole build was taking 7 to 8.5 hours ([runs/fresh-03.rst](runs/fresh-03.rst)); the rounds now stop once a trial of the threshold step would close setup. Run fresh-04 was stopped in placement to take that trial ([runs/fresh-04.rst](runs/fresh-04.rst)), and run fresh-05 in its first ECO round, because one register 55.8 um from its entry gate copy held the clock-pin slew at 60.6 ps, which no round could change ([runs/fresh-05.rst](runs/fresh-05.rst)); commit 84d593d hands such registers to a nearer copy of the same entry in the clock stage (run cts-17).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: the same flow with the log's mark and removal in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off. The first build from an empty folder (run fresh-08, commit 2f80389) stopped at global route with 16 overflow in one column over `ram[3]` ([runs/fresh-08.rst](runs/fresh-08.rst)); the second (run fresh-09, commit f59904d, with M4 and M6 derated 0.05 less) routed with no violation, and its ECO stage's first func round read -71.5 ps of func setup, -3.7 ps of hold and 59.3 ps of clock-pin slew after its route, so the second round was running when this commit was written ([runs/fresh-09.rst](runs/fresh-09.rst)). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
-Release 1.2 (run clean-04's layout at commit d63c414) passed sign-off in a build assembled over three make calls on a kept route (runs clean-01, clean-03 and clean-04, [runs/release-1.2.rst](runs/release-1.2.rst)). Release 1.1 (run eco-10's layout at commit b78f691) was signed off too, but its ECO rounds were built by earlier commits and adopted.
-
-Release 1.4, which changes how the host takes entries from the event log so that a management reset loses none, is being built as a functional ECO on release 1.3's routed database and is not signed off. Its RTL and bench changes are patches in `eco/`, and its stage, plan and status are in [doc/eco_log.rst](doc/eco_log.rst): the patched bench passes with its new reset sweep, which fails on the frozen RTL with the lost entry (run log-sweep-01), and the ECO's route has not yet converged beside the log macro (runs eco-log-01 to eco-log-05). Until release 1.4 is signed off, release 1.3 is the signed-off release.
-
-Closed: every sign-off check, timing in both modes at every corner among them, and every own check. Open: nothing fails; [signoff/pending](signoff/pending) keeps two rows that fail nothing, a specified weakness (`log_pop_on_mgmt_reset`) and a limit that misstates the requirements (`limit_planned_cells`). The margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and the known weaknesses are listed in the release notes.
+Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps one row, `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
 ## Targets and results
 
-The figures of this page come from run fresh-06 (commit 84d593d), the build of release 1.3: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. The RTL is frozen at commit 9a17b81. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no figures yet. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -35,13 +31,14 @@ The figures of this page come from run fresh-06 (commit 84d593d), the build of r
 | Clock-pin slew, typical corner | at most 60 ps | 53.4 ps, no pin over | fresh-06 | met |
 | Slew, all pins | at most 320 ps | no pin over; worst 317.5 ps at the fast corner | fresh-06 | met |
 | Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-06 | met |
+| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000 | fresh-06 (the clock report's cell count, the synthesis report) | over the estimate |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-06 (`scripts/check_floorplan.tcl`) | met |
 | Final utilization | no limit | 61.2% outside the macros and halos | fresh-06 (`scripts/utilization.tcl`) | reported |
 | Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | fresh-06 | met (estimate, macros by their stated power) |
 | Power, workload | reported | 126.8 mW | fresh-06 | reported (estimate) |
 | LVS | clean | pass | fresh-06 | met |
 | DRC and routing rules | no error beyond a stock block's | DRC: 0 judged markers in 58 of 288 windows; router rules: pass | fresh-06 | met (DRC on the sampled windows) |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | fresh-06 (`scripts/scan_shift.py`) | met |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | fresh-06 (`scripts/scan_shift.py`, which then checked lengths only against the list; the checks of the limit came after, run scan-limit-01) | met |
 | Mutants caught | 85% and 70% | 100% and 100% | fresh-06 | met |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | fresh-06 | met |
 
