@@ -37,7 +37,10 @@ Stages
    * - ECO func round 1, repairs, shift hold, route, result
      - 21:28
      - see below
-   * - ECO func round 2
+   * - ECO func round 2, repairs, shift hold, route, result
+     - 22:06
+     - func setup -53.5 ps (tns -725.9 ps), hold +4.6 ps in both modes, clock-pin slew 60.8 ps
+   * - ECO func round 3
      - running
      -
 
@@ -65,8 +68,52 @@ second round started at 21:28 with useful skew at capture flops::
   eco func2: before: setup -71.5 ps on 35 endpoints, tns -898.8 ps, hold -3.7 ps on 2 endpoints
   eco func2: skew pass 1: 14 flops behind 6 new clock buffers; setup -49.9 ps, hold -3.7 ps
 
+The second round
+----------------
+
+::
+
+  eco func2: after repair: setup -78.7 ps on 37 endpoints, tns -1512.8 ps, hold 8.0 ps on 0 endpoints
+  eco pick 2: round 2 routed: func setup -53.5 ps (tns -725.9), func hold +4.6 ps, shift hold +4.6 ps, clock-pin slew 60.8 ps with 1 clock drivers over the target
+  eco pick 2: round 2 goes on; margins (setup +0.0 ps, hold +2.0 ps, clock-pin slew 59.0 ps) open
+
+The setup repair of each round again ended worse than it started in its own
+view (-39.9 to -81.0 ps in round 1, -48.7 to -78.7 ps in round 2), as in run
+eco-13, and the routed rounds read -71.5 and -53.5 ps. The third round
+started at 22:06 from round 2.
+
+The clock pin that no round mends
+---------------------------------
+
+After round 1 the one clock driver over the 56 ps target is
+``clock_entry_6_gate_6_0_cell``, an entry gate copy, which the ECO's slew mend
+leaves alone; it read 59.9, 59.3 and 60.8 ps at the typical corner before
+round 1, after round 1 and after round 2, against the limit of 60 ps. In the
+database of round 2 the copy (``ICGx4_ASAP7_75t_SL``) sits at (141.6, 55.4) um,
+on the north edge of ``u_buffer.ram[3]`` (x = 142.04 to 150.40 um, y = 19.68 to
+53.28 um), and drives seven registers of entry 6 on three sides of the macro:
+three north of it (y = 64.3 to 68.6 um), two west of it at x = 133 to 138 um
+and two east of it at x = 153.0 um (y = 39.7 to 43.5 um). The clock stage cuts
+an entry's registers by tap slice, about 22 um wide, and then by height, and
+this slice holds the macro, so one group of eight reaches round it. The
+hand-off of a register more than 20 um from its copy found no copy of entry 6
+with room (``191 registers of 143 copies still lie more than 20 um from their
+copy, the farthest 42.7 um`` in the clock stage's log). It is the case of run
+fresh-05, a copy whose registers lie far apart, in a new place: the ECO stage
+cannot mend it, so the clock stage must, for example by keeping a copy's
+registers on one side of a macro. That change needs a build from the clock
+stage on, and has not been made.
+
+Picture
+-------
+
+Round 2's routed database, drawn by ``scripts/layout_picture.tcl`` (the
+script of ``make layout-picture``):
+
+.. image:: pictures/fresh-09-round2-layout.png
+   :width: 100%
+
 State
 -----
 
-The run had reached no verdict when this record was written. The setup repair
-again ended worse than it started in its own view, as in run eco-13.
+The run had reached no verdict when this record was written.

@@ -940,10 +940,10 @@ reached, so the figure does not exist.
      - ``fresh-08.rst``
    * - fresh-09
      - f59904d
-     - one ``make signoff`` from an empty build folder, release 1.4's build: routed with 0 violations; the ECO's first func round read -71.5 ps after its route, and the second was running when recorded
-     - -71.5
-     - -898.8
-     - -3.7
+     - one ``make signoff`` from an empty build folder, release 1.4's build: routed with 0 violations; the ECO's func rounds read -71.5 and -53.5 ps after their routes, clock-pin slew 60.8 ps on one entry gate copy beside ram[3]; the third round was running when recorded
+     - -53.5
+     - -725.9
+     - +4.6
      - 0
      - 0 (router)
      - \-
