@@ -12,7 +12,7 @@ Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps one row, 
 
 ## Targets and results
 
-The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no figures yet. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures yet; run fresh-09's record gives its figures so far. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
