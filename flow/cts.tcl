@@ -208,6 +208,20 @@ foreach gate $entry_gates {
 # can move that register to another copy, and a copy can then serve
 # registers of two slices.
 set slice_width [expr {($core_east - $core_west) / (1 << $spine_levels)}]
+
+# A slice that holds a macro is cut at the macro's centre line, so
+# that no copy drives registers on both sides of it. In run fresh-09
+# clock_entry_6_gate_6_0 sat on the north edge of ram[3] and drove seven
+# registers north, west and east of it, and read 59.3 to 60.8 ps of clock slew
+# at the typical corner once routed, against 60 ps, which the ECO stage
+# cannot mend; 123 copies had registers on both sides of a macro (run cts-20).
+set macro_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
 set group_size 8
 set gate_copies {}
 set entry_copies {}
@@ -224,6 +238,12 @@ foreach gate $entry_gates {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set slice [expr {max(0, min((1 << $spine_levels) - 1, int(($x - $core_west) / $slice_width)))}]
+    set slice_west [expr {$core_west + $slice * $slice_width}]
+    foreach centre $macro_centres {
+      if {$centre > $slice_west && $centre < $slice_west + $slice_width} {
+        set slice ${slice}[expr {$x > $centre ? "e" : "w"}]
+      }
+    }
     dict lappend by_slice $slice [list $iterm $x $y]
   }
   set groups {}

@@ -948,3 +948,13 @@ reached, so the figure does not exist.
      - 0 (router)
      - \-
      - ``fresh-09.rst``
+   * - cts-20
+     - f59904d and the clock stage of the next commit
+     - clock stage trial on run fresh-09's scan database: a tap slice that holds a macro is cut at its centre line; entry gate copies with registers on both sides of a macro fall from 123 to 3
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``cts-20.rst``
