@@ -40,9 +40,12 @@ Stages
    * - ECO func round 2, repairs, shift hold, route, result
      - 22:06
      - func setup -53.5 ps (tns -725.9 ps), hold +4.6 ps in both modes, clock-pin slew 60.8 ps
-   * - ECO func round 3
-     - running
-     -
+   * - ECO func round 3, repairs, shift hold, route, result
+     - 22:47
+     - func setup -57.9 ps (tns -461.2 ps), hold +7.5 ps, clock-pin slew 63.2 ps; worse than round 2, which is kept
+   * - threshold step: find, func, shift
+     - running at 22:50
+     - 66 swaps; setup -53.5 ps on 24 endpoints (tns -696.8 ps) in the repair's view, the worst path unchanged
 
 The worst path at global route ran from ``u_wr_path.syndrome[11]`` to
 ``u_wr_path.crc_delta[0]``, with 194.6 ps in one ``XOR2x2`` that drives a
@@ -113,7 +116,29 @@ script of ``make layout-picture``):
 .. image:: pictures/fresh-09-round2-layout.png
    :width: 100%
 
+The third round and the threshold step
+--------------------------------------
+
+::
+
+  eco pick 3: round 3 routed: func setup -57.9 ps (tns -461.2), func hold +7.5 ps, shift hold +7.5 ps, clock-pin slew 63.2 ps with 1 clock drivers over the target
+  eco pick 3: round 3 ends worse than its input (-57.9 ps against -53.5 ps, hold and slew missed against missed), so round 2 is kept
+  eco vt find: after, in the repair's view: setup -53.5 ps on 24 endpoints, tns -696.8 ps, hold 4.6 ps on 0 endpoints
+  eco vt find: 66 cells to swap to a lower threshold, nothing else changed
+
+The worst func setup path of round 2, in the threshold step's report, runs
+from ``u_syndrome[1].syndrome[13]`` through the locate logic and a chain of
+buffers on one wide net (``place4783``, ``place4782``, ``rebuffer19484``, 32.7,
+63.0 and 83.0 ps) to ``u_table.head[23]``, every cell already SLVT, so a
+threshold swap cannot shorten it. In release 1.3's build the threshold step
+closed -51.1 ps with 79 swaps on paths that still had slower cells.
+
 State
 -----
 
-The run had reached no verdict when this record was written.
+At 22:50 the run was in the threshold step, with the last step, the views and
+the sign-off run still to come, at about 23:40. The sign-off run will judge
+round 2's layout with the threshold swaps: -53.5 ps of func setup in the
+repair's view and 60.8 ps of clock-pin slew at the typical corner, so it
+is expected to fail on func setup, and on clock-pin slew if its reading agrees. The session's work had to land before the verdict, so this record
+gives none. Release 1.4 is not signed off.

@@ -940,7 +940,7 @@ reached, so the figure does not exist.
      - ``fresh-08.rst``
    * - fresh-09
      - f59904d
-     - one ``make signoff`` from an empty build folder, release 1.4's build: routed with 0 violations; the ECO's func rounds read -71.5 and -53.5 ps after their routes, clock-pin slew 60.8 ps on one entry gate copy beside ram[3]; the third round was running when recorded
+     - one ``make signoff`` from an empty build folder, release 1.4's build: routed with 0 violations; the ECO kept its second func round at -53.5 ps after its route, clock-pin slew 60.8 ps on one entry gate copy round ram[3]; the third round ended worse; no verdict when recorded
      - -53.5
      - -725.9
      - +4.6
