@@ -6,7 +6,7 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 **Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: the same flow with the log's mark and removal in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off. The first build from an empty folder (run fresh-08, commit 2f80389) stopped at global route with 16 overflow in one column over `ram[3]` ([runs/fresh-08.rst](runs/fresh-08.rst)); the second (run fresh-09, commit f59904d, with M4 and M6 derated 0.05 less) routed with no violation, and its ECO stage kept its second func round: -53.5 ps of func setup after the route, on a path of SLVT cells that the threshold step could not shorten, and 60.8 ps of clock-pin slew at the typical corner against 60 ps, on an entry gate copy whose seven registers lie on three sides of `ram[3]`, which the ECO cannot mend. The third round ended worse (-57.9 ps, 63.2 ps). Its sign-off run had not started when this commit was written, and cannot be expected to pass ([runs/fresh-09.rst](runs/fresh-09.rst)). Since run fresh-09 the clock stage cuts a tap slice that holds a macro at the macro's centre line, so that no entry gate copy drives registers on both sides of one; a trial on run fresh-09's scan database took such copies from 123 to 3 ([runs/cts-20.rst](runs/cts-20.rst)), and no build has run with it yet. The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off. The first build from an empty folder (run fresh-08, commit 2f80389) stopped at global route with 16 overflow in one column over `ram[3]` ([runs/fresh-08.rst](runs/fresh-08.rst)); the second (run fresh-09, commit f59904d, with M4 and M6 derated 0.05 less) routed with no violation, and its ECO stage kept its second func round: -53.5 ps of func setup after the route, on a path of SLVT cells that the threshold step could not shorten, and 60.8 ps of clock-pin slew at the typical corner against 60 ps, on an entry gate copy whose seven registers lie on three sides of `ram[3]`, which the ECO cannot mend. The third round ended worse (-57.9 ps, 63.2 ps). Its sign-off run had not started when this commit was written, and cannot be expected to pass ([runs/fresh-09.rst](runs/fresh-09.rst)). Since run fresh-09 the clock stage cuts a tap slice that holds a macro at the macro's centre line, so that no entry gate copy drives registers on both sides of one; a trial on run fresh-09's scan database took such copies from 123 to 3 ([runs/cts-20.rst](runs/cts-20.rst)), and no build has run with it yet. The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
 Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps one row, `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
