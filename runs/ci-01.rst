@@ -279,3 +279,13 @@ CI's placement and the floorplan check on its chain list::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-24, on a fresh clone of the last commit that landed on 2026-12-28
+(381b8d4 or 4c4b989: its log names the clone's folder but not the commit,
+and the two differ only in the README and run records), with an empty HOME,
+passed in 5 minutes, from 22:53 to 22:58 UTC; its last lines::
+
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 5 minutes

@@ -133,12 +133,19 @@ buffers on one wide net (``place4783``, ``place4782``, ``rebuffer19484``, 32.7,
 threshold swap cannot shorten it. In release 1.3's build the threshold step
 closed -51.1 ps with 79 swaps on paths that still had slower cells.
 
-State
------
+Verdict
+-------
 
-At 22:50 the run was in the threshold step, with the last step, the views and
-the sign-off run still to come, at about 23:40. The sign-off run will judge
-round 2's layout with the threshold swaps: -53.5 ps of func setup in the
-repair's view and 60.8 ps of clock-pin slew at the typical corner, so it
-is expected to fail on func setup, and on clock-pin slew if its reading agrees. The session's work had to land before the verdict, so this record
-gives none. Release 1.4 is not signed off.
+The make run stopped at 22:55, in the last ECO step, before the views and
+the sign-off run: the latest-sink session found no trim to take off
+(``latest sink u_table.entry[62].stored[6]$_DFF_P_/CLK at 344.8 ps, limit
+350 ps``) and then failed on the func setup that the rounds had left::
+
+  eco vt func: with the swaps: setup -53.5 ps on 24 endpoints, tns -696.8 ps, hold 4.6 ps on 0 endpoints
+  eco insertion func: after: setup -53.5 ps on 24 endpoints, hold 4.6 ps on 0 endpoints
+  Error: eco_insertion.tcl, 346 eco insertion: func setup misses (-53.5 ps)
+  make: *** [Makefile:261: build/ect/6_final.odb] Error 1
+
+So no sign-off verdict was given: the ECO stage ends a build whose setup
+misses, and the sign-off run did not start. Release 1.4 is not signed off by
+this run.
