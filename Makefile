@@ -174,8 +174,9 @@ $(BUILD)/eco.inputs: $(BUILD)/route.inputs FORCE
 # threshold step on its extraction, and meets the margins if the swaps
 # would close setup, since that step runs after the rounds anyway and
 # changes no wire. Runs clean-02 and fresh-01 ended their second rounds at
-# -5.3 and -16.3 ps, and their threshold steps recovered about 17 ps. The second round adds the useful skew of
-# flow/eco_skew.tcl. Every round also repairs hold in shift between its
+# -5.3 and -16.3 ps, and their threshold steps recovered about 17 ps. Every round adds the useful skew of
+# flow/eco_skew.tcl and repairs no setup, which the threshold step does
+# (trial run eco-14). Every round also repairs hold in shift between its
 # func repairs and its route, in a session of its own: after two func
 # rounds, run eco-08 missed shift hold by 5.9 ps, and when only the third
 # round did so, run fresh-03's first round left shift hold at +0.9 ps and

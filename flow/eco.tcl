@@ -485,8 +485,8 @@ if {$mode ne "resume"} {
       error "eco: hold repair changed $touched protected nets"
     }
   } else {
-    # Repair slew and capacitance with scan_en and scan_mode free, then setup,
-    # then hold without giving back setup. Case analysis hides constant nets
+    # Repair slew and capacitance with scan_en and scan_mode free, then
+    # hold without giving back setup. Case analysis hides constant nets
     # from repair_design, as in the clock stage.
     progress "repair design"
     unset_case_analysis [get_ports {scan_en scan_mode}]
@@ -497,22 +497,25 @@ if {$mode ne "resume"} {
       mend_slew 1
     }
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
-    # From the second round on, delay the clock of capture flops that have
-    # slack to give on their launch and hold side (flow/eco_skew.tcl). The
-    # second round reads the extraction of the first one's route, in which
-    # every net has the wires that it keeps, so the hold and launch slack
-    # that the choice rests on are those of the routed block.
-    if {$round >= 2} {
-      progress "useful skew"
-      skew_captures
-    }
-    # The margins allow for the route of every signal net again, which
-    # moved the worst setup paths by up to 48 ps in run eco-06 against a
-    # margin of 10 ps (repairs' view +10.1 ps, routed -37.6 ps), and func
-    # hold from +5.1 to +1.6 ps. The clock trunk nets are routed again too,
-    # which moves the arrivals.
-    progress "repair setup"
-    repair_timing -setup -setup_margin 25 -verbose
+    # In every round, delay the clock of capture flops that have slack to
+    # give on their launch and hold side (flow/eco_skew.tcl). Each round
+    # reads the extraction of a routed database, the first one that of the
+    # shift pass, so the hold and launch slack that the choice rests on are
+    # those of the routed block.
+    progress "useful skew"
+    skew_captures
+    # No setup repair here. repair_timing -setup ended every round worse
+    # than it started, in its own view and once routed: in run fresh-09 the
+    # first round went from -39.9 to -81.0 ps in the repair's view and read
+    # -71.5 ps routed, and in run eco-13 every margin tried ended worse than
+    # it started. It times each net that it changes from placement
+    # estimates, and its changes put about 1,800 nets on the route again
+    # where the hold repair alone puts about 230. Trial run eco-14 ran the
+    # same first round on run fresh-09's shift pass with the useful skew
+    # and without the setup repair: -26.1 ps routed, against -71.5 ps. The
+    # setup that the rounds leave goes to the threshold step, which changes
+    # no wire. The hold repair keeps 25 ps of setup on the paths that it
+    # touches.
     progress "repair hold"
     repair_timing -hold -hold_margin 8 -setup_margin 25 -max_buffer_percent 2 -verbose
   }
