@@ -940,7 +940,7 @@ reached, so the figure does not exist.
      - ``fresh-08.rst``
    * - fresh-09
      - f59904d
-     - one ``make signoff`` from an empty build folder, release 1.4's build: routed with 0 violations; the ECO kept its second func round at -53.5 ps after its route, clock-pin slew 60.8 ps on one entry gate copy round ram[3]; the third round ended worse; no verdict when recorded
+     - one ``make signoff`` from an empty build folder, release 1.4's build: routed with 0 violations; the ECO kept its second func round at -53.5 ps after its route, clock-pin slew 60.8 ps on one entry gate copy round ram[3]; the third round ended worse; the ECO stage then stopped on func setup, so no sign-off run
      - -53.5
      - -725.9
      - +4.6
@@ -958,3 +958,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``cts-20.rst``
+   * - eco-14
+     - 4c4b989 with a changed copy
+     - first ECO round on run fresh-09's shift pass with useful skew: with the setup repair (a) killed by the out-of-memory killer in its route; without it (b) routed
+     - -26.1 (b)
+     - -196.3 (b)
+     - -1.0 (b)
+     - \-
+     - 0 (router)
+     - \-
+     - ``eco-14.rst``
