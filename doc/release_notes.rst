@@ -4,7 +4,7 @@ Ironwork-ECT release 1.3
 
 Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). A second such build of the same commit (run fresh-07) gave the same layout, byte for byte, and the same verdict. ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
 
-Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off; the README gives its state. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
+Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off. Three builds from an empty folder tried it (runs fresh-08, fresh-09 and fresh-10), and none reached a sign-off run: the best, run fresh-10, met hold and clock-pin slew and ended its ECO stage at -33.2 ps of func setup on 19 endpoints at the slow corner, on paths of SLVT cells from the syndrome registers through the locate logic to ``u_table.head`` (``ect:slack`` in ``signoff/pending``). Its layout holds 81,953 standard cells without fill, decap and taps, 1.6 times the requirements' estimate of about 50,000 placed instances, so it is over the estimate, as release 1.3 is. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
 
 Contents
 ========
@@ -99,10 +99,12 @@ The figures come from run fresh-06's ``make signoff`` and its own checks, and th
 Open items
 ==========
 
-Nothing fails. ``signoff/pending`` keeps two rows under which nothing fails:
+Nothing in release 1.3 fails. At its release ``signoff/pending`` kept two rows under which nothing fails:
 
 * ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
 * ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells; the requirements count placed instances, and release 1.3 places 80,723 standard cells without fill, decap and taps (run fresh-06's clock report), 1.6 times the estimate, so the design is over it. The limits now plan 50,000 cells and the row is gone.
+
+Now ``signoff/pending`` keeps ``log_pop_on_mgmt_reset``, for release 1.3, and ``ect:slack``, release 1.4's func setup miss, a check that release 1.3 meets.
 
 Known weaknesses
 ================

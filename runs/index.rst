@@ -968,3 +968,13 @@ reached, so the figure does not exist.
      - 0 (router)
      - \-
      - ``eco-14.rst``
+   * - fresh-10
+     - 4c4b989 to detailed route, afa876a's ECO stage
+     - one ``make signoff`` from an empty build folder, stopped in the first ECO round and started again on commit afa876a (useful skew in every round, no setup repair), which redid only the ECO stage: routed with 0 violations; hold and clock-pin slew met; the ECO stage stopped on func setup after the threshold step, so no sign-off run
+     - -33.2
+     - -356.9
+     - +5.3
+     - 0
+     - 0 (router)
+     - \-
+     - ``fresh-10.rst``

@@ -6,13 +6,13 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 **Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off. The first build from an empty folder (run fresh-08, commit 2f80389) stopped at global route with 16 overflow in one column over `ram[3]` ([runs/fresh-08.rst](runs/fresh-08.rst)); the second (run fresh-09, commit f59904d, with M4 and M6 derated 0.05 less) routed with no violation, and its ECO stage kept its second func round: -53.5 ps of func setup after the route, on a path of SLVT cells that the threshold step could not shorten, and 60.8 ps of clock-pin slew at the typical corner against 60 ps, on an entry gate copy whose seven registers lie on three sides of `ram[3]`, which the ECO cannot mend. The third round ended worse (-57.9 ps, 63.2 ps). Its sign-off run had not started when this commit was written, and cannot be expected to pass ([runs/fresh-09.rst](runs/fresh-09.rst)). Since run fresh-09 the clock stage cuts a tap slice that holds a macro at the macro's centre line, so that no entry gate copy drives registers on both sides of one; a trial on run fresh-09's scan database took such copies from 123 to 3 ([runs/cts-20.rst](runs/cts-20.rst)), and no build has run with it yet. The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off. Three builds from an empty folder have tried it, and none reached a sign-off run. The first (run fresh-08, commit 2f80389) stopped at global route with 16 overflow in one column over `ram[3]` ([runs/fresh-08.rst](runs/fresh-08.rst)). The second (run fresh-09, commit f59904d, with M4 and M6 derated 0.05 less) routed with no violation, and its ECO stage ended at -53.5 ps of func setup and 60.8 ps of clock-pin slew at the typical corner against 60 ps, on an entry gate copy whose seven registers lie on three sides of `ram[3]` ([runs/fresh-09.rst](runs/fresh-09.rst)). The third (run fresh-10: commit 4c4b989 to detailed route, with the clock stage that cuts a tap slice at a macro's centre line, run cts-20, and the ECO stage of commit afa876a, with useful skew in every round and no setup repair, trial run eco-14) met hold and clock-pin slew (55.1 ps), and its ECO stage ended at -33.2 ps of func setup on 19 endpoints after the threshold step, so it stopped before the views ([runs/fresh-10.rst](runs/fresh-10.rst)). The paths that fail run from the read region's syndrome registers through the locate logic to `u_table.head`, every cell SLVT, on long nets that read 43 ps slower routed than at global route, and their capture flops clock too late for the ECO's useful skew; `ect:slack` in [signoff/pending](signoff/pending) holds the figure and cause. The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
-Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps one row, `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
+Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps two rows: `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and `ect:slack`, release 1.4's func setup miss, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
 ## Targets and results
 
-The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures yet; run fresh-09's record gives its figures so far. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures; run fresh-10's record gives its best figures. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The figures of this table come from run fresh-06 (commit 84d593d), the build of 
 | Clock-pin slew, typical corner | at most 60 ps | 53.4 ps, no pin over | fresh-06 | met |
 | Slew, all pins | at most 320 ps | no pin over; worst 317.5 ps at the fast corner | fresh-06 | met |
 | Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-06 | met |
-| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000 | fresh-06 (the clock report's cell count, the synthesis report) | over the estimate |
+| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's best layout, not signed off: 81,953 standard cells without fill, decap and taps, also 1.6 times the estimate, from 61,995 synthesized cells | fresh-06 (the clock report's cell count, the synthesis report); fresh-10 (the picture script's count on its threshold step's database) | over the estimate |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-06 (`scripts/check_floorplan.tcl`) | met |
 | Final utilization | no limit | 61.2% outside the macros and halos | fresh-06 (`scripts/utilization.tcl`) | reported |
 | Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | fresh-06 | met (estimate, macros by their stated power) |
@@ -64,7 +64,7 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` and the chain list `build/ect/scan_chains.txt`; the stage stops if the longest chain would exceed 1,000 flops |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then up to three func rounds that mend clock-pin slew and repair slew, setup and hold (from the second round with useful skew at capture flops, `flow/eco_skew.tcl`) and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run; make fails if either fails. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
