@@ -24,6 +24,32 @@ if {$mode eq "ci"} {
   source scripts/check_placed.tcl
   exit
 }
+
+# Take the input delays off the input ports that drive nothing yet: the
+# register address and write data bits that the register map leaves unread,
+# and scan_in, which the scan stage connects later. No path starts at them,
+# yet the resizer's net slack reads the delay as slack (-4,500 ps on reg_*,
+# -400 ps on scan_in), and the timing-driven placement scales every net's
+# weight from the worst of those slacks. In run fresh-10 both timing-driven
+# iterations read a worst slack of -4.5 ns, and a probe of the same
+# placement found the worst real net at -95 ps weighted 1.16, against the
+# placer's maximum of 1.9. Nothing else in this session times these ports.
+set unloaded_inputs {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+    lappend unloaded_inputs [$bterm getName]
+  }
+}
+foreach name $unloaded_inputs {
+  set port [get_ports $name]
+  unset_input_delay -clock [expr {[string match reg_* $name] ? "mgmt_clk" : "core_clk"}] $port
+  set slack [get_property $port slack_max]
+  if {![string is double -strict $slack] || $slack < 0} {
+    error "place: input $name still reads slack $slack without a path"
+  }
+}
+puts "place: input delays taken off [llength $unloaded_inputs] input ports that drive nothing"
 global_placement -timing_driven -density $density
 source flow/port_buffers.tcl
 estimate_parasitics -placement
