@@ -289,3 +289,13 @@ passed in 5 minutes, from 22:53 to 22:58 UTC; its last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 5 minutes
+
+Run ci-25, on a fresh clone of commit a51f7b8 (the placement's change for
+run fresh-11; its log names the commit) with an empty HOME, passed in 6
+minutes, from 13:24 to 13:30 UTC on 2026-12-29, beside the first stages of
+run fresh-11; its last lines::
+
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 6 minutes

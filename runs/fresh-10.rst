@@ -112,8 +112,9 @@ The 19 endpoints left are nine ``u_table.head`` bits (-33.2 to -24.5 ps),
 four ``u_flow`` registers of the write credits and gate enables (-26.5 to
 -12.2 ps) and six ``u_table.result`` bits (-15.3 to -0.3 ps).
 
-Two probes on this run's databases, outside the flow (OpenROAD sessions of
-four threads reading the build folder), show where the path lost its margin:
+Probes on this run's databases, outside the flow (OpenROAD sessions of four
+or eight threads reading the build folder), show where the path lost its
+margin:
 
 * The same path to ``u_table.head[20]`` read +4.8 ps at global route
   (``5_1_grt.odb`` with the global-route estimate) and -36.4 ps after
@@ -131,6 +132,17 @@ four threads reading the build folder), show where the path lost its margin:
   321.3 ps, and one step of 18 ps puts them over the skew step's ceiling of
   335 ps, which keeps room under the insertion limit of 350 ps for the later
   routes.
+
+* The timing-driven placement weighted these nets little. Both of its
+  timing-driven iterations in ``3_place.log`` read ``Timing-driven: worst
+  slack -4.5e-09``, the slack that the resizer gives 49 input ports that
+  drive nothing yet (33 ``reg_*`` bits that the register map leaves unread,
+  with their -4,500 ps input delay, and the 16 ``scan_in`` ports, -400 ps).
+  The placer scales each net's weight from the worst slack to its maximum of
+  1.9, so a probe that repeated the placement on 8 threads with the placer's
+  debug output found the worst real net at -95 ps weighted 1.16. Commit
+  a51f7b8 takes those delays off for the placement; run fresh-11 is its
+  build.
 
 So the paths that fail are long nets of the locate logic between the read
 region's syndrome registers and the buffer region's table, all SLVT, whose
