@@ -4,7 +4,7 @@ Ironwork-ECT release 1.3
 
 Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). A second such build of the same commit (run fresh-07) gave the same layout, byte for byte, and the same verdict. ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
 
-Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off. Three builds from an empty folder tried it (runs fresh-08, fresh-09 and fresh-10), and none reached a sign-off run: the best, run fresh-10, met hold and clock-pin slew and ended its ECO stage at -33.2 ps of func setup on 19 endpoints at the slow corner, on paths of SLVT cells from the syndrome registers through the locate logic to ``u_table.head`` (``ect:slack`` in ``signoff/pending``). Its layout holds 81,953 standard cells without fill, decap and taps, 1.6 times the requirements' estimate of about 50,000 placed instances, so it is over the estimate, as release 1.3 is. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
+Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off. Four builds from an empty folder tried it (runs fresh-08 to fresh-11), and none reached a sign-off run. The last two met hold and clock-pin slew and ended their ECO stages on func setup at the slow corner: run fresh-10 at -33.2 ps on 19 endpoints, on paths of SLVT cells from the syndrome registers through the locate logic to ``u_table.head``, and run fresh-11, whose placement weighs nets by their real slack, at -36.2 ps on 4 endpoints, on paths of SLVT cells from ``d2d_wr_valid`` to port registers of ``u_flow`` (``ect:slack`` in ``signoff/pending``). Their layouts hold 81,953 and 80,905 standard cells without fill, decap and taps, 1.6 times the requirements' estimate of about 50,000 placed instances, so they are over the estimate, as release 1.3 is. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
 
 Contents
 ========

@@ -62,3 +62,120 @@ Stages
    * - ECO func round 1, skew, hold, shift hold, route, result
      - 14:57
      - before: func setup -37.7 ps on 51 endpoints (tns -727.3 ps), hold -8.5 ps (run fresh-10: -64.4 ps); 17 flops behind 12 skew buffers, -32.5 ps in the repair's view; routed -39.9 ps (tns -516.6 ps), hold +0.9 ps in both modes, clock-pin slew 50.9 ps; hold under the rounds' +2 ps margin, so no threshold trial
+   * - ECO func round 2
+     - 15:30
+     - 3 flops behind 3 skew buffers, no gain in the repair's view; routed func setup -36.2 ps (tns -473.1 ps), hold +6.8 ps in both modes, clock-pin slew 50.2 ps; the threshold trial left -36.2 ps on 4 endpoints (tns -98.8 ps), margins open
+   * - ECO func round 3
+     - 16:07
+     - no flop qualified for the skew; routed func setup -40.7 ps (tns -492.4 ps), worse than round 2, which is kept
+   * - threshold step: find, func, shift
+     - 16:13
+     - 127 swaps; func setup -36.2 ps on 4 endpoints (tns -98.8 ps), func and shift hold +6.8 ps
+   * - latest-sink step
+     - 16:19
+     - no trim to take off; latest sink ``u_table.result[28]`` at 332.4 ps against 350 ps; stopped on func setup, see the verdict
+
+The mended weights moved every figure before the ECO: the placement met
+setup with ideal clocks, the clock stage and global route lost less, and the
+route entered the ECO at -37.7 ps on 51 endpoints against run fresh-10's
+-64.4 ps on 64. The clock-pin slew stayed under 51 ps in every round.
+
+The rounds
+----------
+
+::
+
+  eco func1: skew pass 1: 12 flops behind 8 new clock buffers; setup -32.5 ps, hold 2.1 ps (170 s)
+  eco func1: skew pass 2: 5 flops behind 4 new clock buffers; setup -32.5 ps, hold 2.1 ps (172 s)
+  eco pick 1: round 1 routed: func setup -39.9 ps (tns -516.6), func hold +0.9 ps, shift hold +0.9 ps, clock-pin slew 50.9 ps with 0 clock drivers over the target
+  eco pick 2: round 2 routed: func setup -36.2 ps (tns -473.1), func hold +6.8 ps, shift hold +6.8 ps, clock-pin slew 50.2 ps with 0 clock drivers over the target
+  eco pick 2: with the threshold swaps, round 2 reads func setup -36.2 ps and func hold +6.8 ps in the repair's view; margins open
+  eco pick 3: round 3 ends worse than its input (-40.7 ps against -36.2 ps, hold and slew met against met), so round 2 is kept
+
+Where the setup is lost
+-----------------------
+
+The threshold step closed every path but four, from 36 endpoints to 4 and
+from -473.1 to -98.8 ps of tns. A probe on its database and extraction
+(``6_eco_vt.odb``, ``6_eco_vt.spef``, outside the flow) lists them, all
+registers of ``u_flow`` on a leaf net of the ungated branch that capture
+``d2d_wr_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup (ps)
+     - Hold (ps)
+     - Late clock arrival (ps)
+   * - ``u_flow.write_gate_enable``
+     - -36.2
+     - +54.3
+     - 312.8
+   * - ``u_flow.write_credits_q[5]``
+     - -27.4
+     - +50.8
+     - 313.0
+   * - ``u_flow.write_credits_q[3]``
+     - -23.8
+     - +58.2
+     - 313.1
+   * - ``u_flow.write_credits_q[7]``
+     - -11.4
+     - +48.2
+     - 312.7
+
+The worst path, in the round's threshold trial::
+
+  314.8  clock network delay (the input budget's reference)
+  480.0  input external delay
+   81.7  d2d_wr_valid (in)
+   42.8  wire1319/Y (BUFx12f_ASAP7_75t_SL)
+  ...    nine more cells, every one SLVT
+         u_flow.write_gate_enable$_SDFF_PP1_/D at 1161.7 ps, capture clock 266.9 ps early, slack -36.2 ps
+
+The pin ``d2d_wr_valid`` lies on the south edge at x = 201.9 um, and the
+first cell behind it, ``wire1319``, at (69.7, 1.1) um, next to the
+registers at x = 59.5 um: the input crosses 132 um of wire driven only by
+the sign-off constraints' driving cell, 81.7 ps in the extraction (62.3 ps at
+global route). The placer's second timing-driven iteration, which keeps the
+resizer's changes, had put ``wire1319`` on the net as a long-wire buffer
+before the placement's port-buffer step, which leaves a port alone when
+every load is a buffer; in ``3_place.odb`` the port drives ``wire1319``
+alone, so no cell stands at the pin. These registers are
+port registers, which the useful skew leaves alone, and their clock arrives
+within 3 ps of the mean that the input budget counts from, so delaying them
+would move them from the mean. Every cell on the path is already SLVT, so
+the threshold step cannot shorten it. In run fresh-10 the same path read
+-26.5 ps after the threshold step, behind nine ``u_table.head`` paths.
+
+A repair that can close it is at the placement: a buffer at the pin, or the
+write credit logic placed nearer the pin. Neither has been made or tried.
+
+Picture
+-------
+
+The threshold step's database (``6_eco_vt.odb``), drawn by
+``scripts/layout_picture.tcl``:
+
+.. image:: pictures/fresh-11-threshold-layout.png
+   :width: 100%
+
+It holds 80,905 standard cells without fill, decap and taps (the picture
+script's count: 149 trunk cells, 12,714 registers, 7,577 other clock cells
+and 60,465 other cells) and 84,089 fill, decap and tap cells.
+
+Verdict
+-------
+
+The make run stopped at 16:19, in the latest-sink step, before the views and
+the sign-off run, 2 hours and 55 minutes after it started::
+
+  eco insertion func: latest sink u_table.result[28]$_DFF_P_/CLK at 332.4 ps, limit 350 ps (81 s)
+  Error: eco_insertion.tcl, 346 eco insertion: func setup misses (-36.2 ps)
+  make: *** [Makefile:262: build/ect/6_final.odb] Error 1
+
+No sign-off verdict was given, and release 1.4 is not signed off by this run.
+Against run fresh-10 its worst slack is 3.0 ps worse (-36.2 against -33.2
+ps), on 4 endpoints instead of 19 and with 98.8 ps of tns instead of 356.9
+ps; hold and clock-pin slew met their margins in both.

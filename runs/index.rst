@@ -978,3 +978,13 @@ reached, so the figure does not exist.
      - 0 (router)
      - \-
      - ``fresh-10.rst``
+   * - fresh-11
+     - a51f7b8
+     - one ``make signoff`` from an empty build folder, with the placement's net weights taken from real slacks: global route +2.2 ps, routed with 0 violations; hold and clock-pin slew met; the ECO stage stopped on func setup after the threshold step, on four ``d2d_wr_valid`` paths, so no sign-off run
+     - -36.2
+     - -98.8
+     - +6.8
+     - 0
+     - 0 (router)
+     - \-
+     - ``fresh-11.rst``
