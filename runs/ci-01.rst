@@ -299,3 +299,12 @@ run fresh-11; its last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 6 minutes
+
+Run ci-26, on a fresh clone of commit 973edcb (run fresh-11's record) with
+an empty HOME, passed in 5 minutes, from 16:24 to 16:29 UTC on 2026-12-29;
+its last lines::
+
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 5 minutes
