@@ -149,8 +149,17 @@ would move them from the mean. Every cell on the path is already SLVT, so
 the threshold step cannot shorten it. In run fresh-10 the same path read
 -26.5 ps after the threshold step, behind nine ``u_table.head`` paths.
 
-A repair that can close it is at the placement: a buffer at the pin, or the
-write credit logic placed nearer the pin. Neither has been made or tried.
+A probe on the same database, with placement parasitics for every net in
+both cases (``estimate_parasitics -placement``, which reads the path at
+-22.2 ps against the extraction's -36.2 ps), put a ``BUFx12f_ASAP7_75t_SL``
+at the pin with ``insert_buffer``: the port's own net fell from 78.1 to
+5.2 ps, but the buffer then drove the same 132 um (22.7 and 82.5 ps), and
+the path gained 8.3 ps, to -13.9 ps; the three credit registers read -4.5,
+-1.8 and +11.3 ps. A buffer at the pin alone therefore does not close it.
+The wire itself has to shrink: the write credit and gate logic of
+``u_flow`` placed nearer the pin, for example by a placement region, since
+the pins are fixed by the integration's pin plan. That has not been made
+or tried; it needs a build from the placement on.
 
 Picture
 -------
