@@ -54,7 +54,7 @@ ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 OPENROAD := openroad -exit -no_init
 STAGE_ENV := ECT_BUILD=$(BUILD) ECT_THREADS=$(THREADS)
 FLOOR_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/corners.tcl flow/picture.tcl flow/picture.py
-PLACE_INPUTS := flow/place.tcl flow/corners.tcl flow/port_buffers.tcl scripts/check_placed.tcl flow/picture.tcl \
+PLACE_INPUTS := flow/place.tcl flow/corners.tcl flow/port_fences.tcl flow/port_buffers.tcl scripts/check_placed.tcl flow/picture.tcl \
 	flow/picture.py constraints/func.sdc
 
 .PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow signoff

@@ -29,11 +29,9 @@ if {$mode eq "ci"} {
 # register address and write data bits that the register map leaves unread,
 # and scan_in, which the scan stage connects later. No path starts at them,
 # yet the resizer's net slack reads the delay as slack (-4,500 ps on reg_*,
-# -400 ps on scan_in), and the timing-driven placement scales every net's
-# weight from the worst of those slacks. In run fresh-10 both timing-driven
-# iterations read a worst slack of -4.5 ns, and a probe of the same
-# placement found the worst real net at -95 ps weighted 1.16, against the
-# placer's maximum of 1.9. Nothing else in this session times these ports.
+# -400 ps on scan_in), and the timing-driven placement would scale every
+# net's weight from the worst of those slacks. Nothing else in this session
+# times these ports.
 set unloaded_inputs {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -50,7 +48,12 @@ foreach name $unloaded_inputs {
   }
 }
 puts "place: input delays taken off [llength $unloaded_inputs] input ports that drive nothing"
+# Place the flow-control inputs' logic at their pins (flow/port_fences.tcl)
+source flow/port_fences.tcl
+global_placement -density $density
+fence_fix
 global_placement -timing_driven -density $density
+fence_release
 source flow/port_buffers.tcl
 estimate_parasitics -placement
 
