@@ -45,8 +45,11 @@ if {[grt::have_routes]} {
   # over and beside ram[3] stayed one track over after 30 rounds. At 0.15 on M4
   # and 0.10 on M6, 17 GCells in one column at x = 147.1 um, over and beside
   # ram[3], stayed one horizontal track over after three rounds of 30 (run
-  # fresh-08), so M4 and M6 give up 0.05 less.
-  set adjustments {M2 0.40 M3 0.30 M4 0.10 M5 0.20 M6 0.05 M7 0.20}
+  # fresh-08); at 0.10 and 0.05, with the port fences' placement, 12 GCells
+  # in the columns at x = 141.9 and 147.1 um did (run fresh-12). M4 and M6,
+  # which are used least of the horizontal layers there, give up 0.05 and
+  # nothing.
+  set adjustments {M2 0.40 M3 0.30 M4 0.05 M5 0.20 M6 0.00 M7 0.20}
   dict for {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
