@@ -988,3 +988,13 @@ reached, so the figure does not exist.
      - 0 (router)
      - \-
      - ``fresh-11.rst``
+   * - fresh-12
+     - 5e58caa
+     - one ``make signoff`` from an empty build folder, with the port fences: the three flow-control ports' registers within 10.1 um of their pins; clock tree -12.3 ps; stopped at global route with 12 overflow beside and over ``ram[3]``
+     - -12.3 (clock tree)
+     - -18.2 (clock tree)
+     - +8.6 (clock tree)
+     - 12
+     - \-
+     - 15,144 (clock tree)
+     - ``fresh-12.rst``
