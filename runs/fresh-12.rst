@@ -103,5 +103,25 @@ over ``ram[3]``, fourth macro from the west, is the densest.
 Next
 ----
 
-Commit d877019 derates M4 by 0.05 and M6 not at all for the global route,
-and run fresh-13 builds it from an empty folder.
+Two trial global routes on this build's clock-tree database
+(``ECT_STOP_AFTER_GRT=1``, 7 threads each, side by side) tried smaller
+derates on the horizontal layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Adjustments
+     - Overflow after 30 rounds
+     - Timing at global route, after the repairs
+   * - 1
+     - M4 0.05, M6 0.00, the rest as before
+     - 0
+     - setup +21.1 ps, hold +0.0 ps, tns 0.0 ps (run fresh-11: +2.2 ps)
+   * - 2
+     - M2 0.35 as well
+     - 0
+     - stopped during its repairs, once trial 1 had passed
+
+Commit d877019 takes the first, and run fresh-13 builds it from an empty
+folder.
