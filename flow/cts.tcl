@@ -685,6 +685,18 @@ if {![info exists ::env(ECT_KEEP_CHAINS)] || !$::env(ECT_KEEP_CHAINS)} {
   puts $listing "# chain region flops, then the flops from scan_in to scan_out, after the clock tree"
   set boundaries 0
   set idle_nets {}
+
+  # Note every connection but the SI pins, to check afterwards that the
+  # restitching changed nothing but the chains
+  set restitch_moved {}
+  set restitch_before [dict create]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "SI" && [$iterm isInputSignal]} {
+        dict set restitch_before [list [$inst getName] [[$iterm getMTerm] getName]] [[$iterm getNet] getName]
+      }
+    }
+  }
   for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
     set flops [chain_flops $index]
     if {![llength $flops]} {
@@ -729,15 +741,34 @@ if {![info exists ::env(ECT_KEEP_CHAINS)] || !$::env(ECT_KEEP_CHAINS)} {
     }
     incr boundaries [expr {[dict size $groups] - 1}]
 
-    # Find the buffer input that the old last flop drives toward scan_out
-    set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+    # Find the pin that carries the old last flop's output to scan_out and
+    # nothing else: walk back from the port through buffers whose output net
+    # has no other load, and stop at the net of the flop or of a buffer that
+    # also drives logic. That pin, the port itself or a buffer's input, moves
+    # to the new last flop. A repair buffer on the old last flop's output can
+    # drive its logic and scan_out together, and moving that buffer's input
+    # moves the logic too: the layout of one build so made
+    # u_table.head[53] follow the wrong flop.
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set net [$port getNet]
+    set input ""
     while {1} {
-      set input [[[$net getFirstOutput] getInst] findITerm A]
-      set net [$input getNet]
-      if {[string match SDFH* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      set driver [[$net getFirstOutput] getInst]
+      set loads [loads_of $net]
+      set dedicated [expr {[llength $loads] + [llength [$net getBTerms]] == 1}]
+      if {[info exists ::env(ECT_RESTITCH_BREAK)] && $::env(ECT_RESTITCH_BREAK)} {
+        set dedicated 1
+      }
+      if {![string match BUF* [[$driver getMaster] getName]] || !$dedicated} {
         break
       }
+      set input [$driver findITerm A]
+      set net [$input getNet]
     }
+    if {$input eq ""} {
+      error "scan restitch: scan_out\[$index\] has no buffer of its own"
+    }
+    lappend restitch_moved [list [$input getInst] [[$input getMTerm] getName]]
     set out_net $net
 
     # Reconnect SI along the new order, and scan_out to the new last flop
@@ -767,6 +798,53 @@ if {![info exists ::env(ECT_KEEP_CHAINS)] || !$::env(ECT_KEEP_CHAINS)} {
   }
   close $listing
   puts "scan restitch: $index chains, $boundaries links between clock nets, [remove_idle_buffers [lsort -unique $idle_nets]] idle buffers removed"
+
+  # Every input pin but SI must keep its net, unless its cell went as an
+  # idle buffer, or it is the one pin of a chain that moved toward its
+  # scan_out pin, whose cell must then drive nothing but buffers toward its
+  # scan_out port
+  set allowed [dict create]
+  set changed 0
+  foreach pair $restitch_moved {
+    lassign $pair inst pin
+    dict set allowed [list [$inst getName] $pin] 1
+    set cells [list $inst]
+    while {[llength $cells]} {
+      set cells [lassign $cells cell]
+      set net [[$cell findITerm Y] getNet]
+      if {![llength [$net getBTerms]] && ![llength [loads_of $net]]} {
+        puts "scan restitch: [$cell getName] drives nothing"
+        incr changed
+      }
+      foreach load [loads_of $net] {
+        set next [$load getInst]
+        if {[string match BUF* [[$next getMaster] getName]]} {
+          lappend cells $next
+        } else {
+          puts "scan restitch: [$inst getName]/$pin now also drives [$next getName]/[[$load getMTerm] getName]"
+          incr changed
+        }
+      }
+    }
+  }
+  dict for {key name} $restitch_before {
+    lassign $key inst_name pin
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [dict exists $allowed $key]} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $name} {
+      if {$changed < 10} {
+        puts "scan restitch: $inst_name/$pin moved from $name to [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "scan restitch: $changed connections outside the chains changed"
+  }
+  puts "scan restitch: no input pin outside the chains changed its net"
 }
 
 # Mend scan_en and scan_mode, which the gate copies loaded further. Case

@@ -58,9 +58,9 @@ reason = "request and acknowledge toggles of the register handshake, each into a
 
 [[crossing]]
 scheme = "other"
-from = ["u_reg_port.held_addr[4]"]
+from = ["u_reg_port.held_addr"]
 to = ["scan_out[0]"]
-reason = "held_addr[4] is the last flop of the mgmt scan chain in this layout, and scan_out[0] is that chain's output; scan_en holds every flop on D in func, so the port carries no data there, and the func constraints give it core_clk's budget only so that no port is left without one"
+reason = "the last flop of the mgmt scan chain is a bit of held_addr, which bit depending on the layout's chain order (held_addr[14] in run fresh-13's layout), and scan_out[0] is that chain's output; scan_en holds every flop on D in func, so the port carries no data there, and the func constraints give it core_clk's budget only so that no port is left without one"
 
 [[crossing]]
 scheme = "qualified"
