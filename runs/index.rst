@@ -998,3 +998,13 @@ reached, so the figure does not exist.
      - \-
      - 15,144 (clock tree)
      - ``fresh-12.rst``
+   * - fresh-13
+     - d877019
+     - one ``make signoff`` from an empty build folder, with the port fences and M4 and M6 derated 0.05 and 0: global route +21.1 ps with no overflow, routed with 0 violations, ECO round 2 and 115 threshold swaps to +10.0 ps; sign-off failed equiv, rtl, gatesim, power, ir (the clock stage's scan restitch tied the tag logic of ``u_flow.located_tag[5]`` to another flop) and crossings (a stale entry)
+     - +10.0
+     - 0.0
+     - +4.2
+     - 0
+     - 0 (router), DRC pass
+     - 12,275
+     - ``fresh-13.rst``
