@@ -67,7 +67,7 @@ The trims are set from placement estimates. Routed, a copy with one register far
 Scan restitching
 ----------------
 
-Once the tree is built, the stage restitches each scan chain so that the flops of one leaf clock net follow each other. Flops on one leaf differ by a few ps, and their SI links need few hold buffers. The leaf groups keep the order of their mean position in the scan stage's order, and each group is walked nearest first. Taking each group latest clock first made the SI wires 4.4 times longer and global routing overflowed (run cts-07). The chains keep their ports and lengths, and 2,549 links cross between clock nets in run cts-14. The stage rewrites ``scan_chains.txt`` in the new order.
+Once the tree is built, the stage restitches each scan chain so that the flops of one leaf clock net follow each other. Flops on one leaf differ by a few ps, and their SI links need few hold buffers. The leaf groups keep the order of their mean position in the scan stage's order, and each group is walked nearest first. Taking each group latest clock first made the SI wires 4.4 times longer and global routing overflowed (run cts-07). The chains keep their ports and lengths, and 2,549 links cross between clock nets in run cts-14. The stage rewrites ``scan_chains.txt`` in the new order. Toward each ``scan_out`` it moves only a pin that serves the chain's output alone, since a repair buffer on the old last flop's output can also drive logic, and it fails if any input pin other than SI changed its net (run fresh-13).
 
 The mgmt_clk tree
 -----------------
@@ -101,7 +101,7 @@ The trunk nets carry the non-default rule ``clock_trunk``, which triples the wid
 
 The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes every signal net and every trunk net again in each of its func rounds, with the same ranges. Its first rounds kept the trunk wires and routed the signal nets beside them, and the router held the new wires to a narrow wire's spacing from the wide trunk wires: run signoff-05 found 129 spacing markers on M6 and M7, each beside a trunk net. Routed in one session with the signal nets, the trunk had none (run eco-07).
 
-The ECO stage also edits the tree below the taps. Before each func round, a session at the typical corner lists every clock driver whose register clock pins read over 56 ps of slew, and the round mends each one ahead of its repairs. An entry gate copy is left alone. A buffer behind it would make its registers, which are among the latest sinks, later still, and sizing it up to ICGx5 made ``clock_entry_13_gate_8_1_cell`` worse in run fresh-03, from 60.6 to 69.2 ps once it was legalized 4.5 um away and routed (*Design review*, row K3). A buffer whose loads all lie more than 20 um from it moves to their centre. Run eco-07 moved ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` this way, and both clock port registers. A buffer with only some loads that far away gets a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for them, unless it clocks port registers, and any other driver is sized up. The round reports where each moved or resized clock cell lands after legalization, and fails if a new buffer leaves a load on its old net. Up to commit 9abfb3f the buffer was never inserted, because the stage escaped the load pins' names twice (*Design review*, row E1), so the layouts of releases 1.1 and 1.2 hold no ``eco_clock`` cell. In every func round (up to commit 4c4b989, from the second round on), ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold at D and SI have slack to give. Each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival or past 335 ps at the slow corner. The ceiling keeps a delayed flop clear of the latest sinks, since in run clean-04 a delayed ``u_table.head`` flop was the latest sink of the block at 339.2 ps. ``insert_buffer`` appends a number to the name given, so release 1.2's layout has two skew buffers, ``eco_skew_118777`` and ``eco_skew_218778``, on five ``u_table.head`` flops below ``clock_buffer_tap_8``. Release 1.3's layout (run fresh-06) has none, and no ``eco_clock`` cell either, since its ECO stage, which then added skew from the second round on, stopped after the first round and its slew session found no driver over 56 ps. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
+The ECO stage also edits the tree below the taps. Before each func round, a session at the typical corner lists every clock driver whose register clock pins read over 56 ps of slew, and the round mends each one ahead of its repairs. An entry gate copy is left alone. A buffer behind it would make its registers, which are among the latest sinks, later still, and sizing it up to ICGx5 made ``clock_entry_13_gate_8_1_cell`` worse in run fresh-03, from 60.6 to 69.2 ps once it was legalized 4.5 um away and routed (*Design review*, row K3). A buffer whose loads all lie more than 20 um from it moves to their centre. Run eco-07 moved ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` this way, and both clock port registers. A buffer with only some loads that far away gets a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for them, unless it clocks port registers, and any other driver is sized up. The round reports where each moved or resized clock cell lands after legalization, and fails if a new buffer leaves a load on its old net. Up to commit 9abfb3f the buffer was never inserted, because the stage escaped the load pins' names twice (*Design review*, row E1), so the layouts of releases 1.1 and 1.2 hold no ``eco_clock`` cell. In every func round, ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold at D and SI have slack to give. Each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival or past 335 ps at the slow corner. The ceiling keeps a delayed flop clear of the latest sinks, since in run clean-04 a delayed ``u_table.head`` flop was the latest sink of the block at 339.2 ps. ``insert_buffer`` appends a number to the name given, so release 1.2's layout has two skew buffers, ``eco_skew_118777`` and ``eco_skew_218778``, on five ``u_table.head`` flops below ``clock_buffer_tap_8``. Release 1.3's layout (run fresh-06) has none, and no ``eco_clock`` cell either, since its ECO stage, which then added skew from the second round on, stopped after the first round and its slew session found no driver over 56 ps. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
 
 Before routing, clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) in the stage and in the report. The platform default of 51 ohm/um is more than twice what the trunk and the upper leaf wires see.
 

@@ -6,13 +6,13 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 **Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off. Four builds from an empty folder have tried it, and none reached a sign-off run. The first (run fresh-08, commit 2f80389) stopped at global route with 16 overflow in one column over `ram[3]` ([runs/fresh-08.rst](runs/fresh-08.rst)). The second (run fresh-09, commit f59904d, with M4 and M6 derated 0.05 less) routed with no violation, and its ECO stage ended at -53.5 ps of func setup and 60.8 ps of clock-pin slew at the typical corner against 60 ps, on an entry gate copy whose seven registers lie on three sides of `ram[3]` ([runs/fresh-09.rst](runs/fresh-09.rst)). The third (run fresh-10: commit 4c4b989 to detailed route, with the clock stage that cuts a tap slice at a macro's centre line, run cts-20, and the ECO stage of commit afa876a, with useful skew in every round and no setup repair, trial run eco-14) met hold and clock-pin slew (55.1 ps), and its ECO stage ended at -33.2 ps of func setup on 19 endpoints after the threshold step, so it stopped before the views ([runs/fresh-10.rst](runs/fresh-10.rst)). Its failing paths run from the read region's syndrome registers through the locate logic to `u_table.head`, every cell SLVT, on long nets that read 43 ps slower routed than at global route. The fourth (run fresh-11, commit a51f7b8, whose timing-driven placement weighs nets by their real slack: a phantom -4.5 ns slack on 49 input ports that drive nothing had flattened the weights) read +2.2 ps at global route and -37.7 ps routed, against -14.1 and -64.4 ps, and its ECO stage ended at -36.2 ps on 4 endpoints (tns -98.8 ps, against -356.9 ps): four paths from `d2d_wr_valid`, whose pin lies 132 um from its first buffer, to port registers of `u_flow`, every cell SLVT ([runs/fresh-11.rst](runs/fresh-11.rst)). `ect:slack` in [signoff/pending](signoff/pending) holds these figures and causes. The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-13 at commit d877019, met timing in sign-off (func setup +10.0 ps, hold +4.2 ps) and passed slack, electrical, DRC, LVS and routing, but its final netlist differs from the RTL in one bit of the read tag, because the clock stage's scan restitch moved a repair buffer that fed both logic and a scan output, and a crossing entry named a scan flop of release 1.3's layout ([runs/fresh-13.rst](runs/fresh-13.rst)). Commit 179d42a fixes both; no build from an empty folder has run with it. Its failing checks, with their cause, are in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
-Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps two rows: `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and `ect:slack`, release 1.4's func setup miss, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
+Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and release 1.4's failures in run fresh-13 (`ect:equiv`, `ect:rtl`, `ect:gatesim`, `ect:power`, `ect:ir`), which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
 ## Targets and results
 
-The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures; the records of runs fresh-10 and fresh-11 give its best figures. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures; the record of run fresh-13 gives its latest. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The figures of this table come from run fresh-06 (commit 84d593d), the build of 
 | Clock-pin slew, typical corner | at most 60 ps | 53.4 ps, no pin over | fresh-06 | met |
 | Slew, all pins | at most 320 ps | no pin over; worst 317.5 ps at the fast corner | fresh-06 | met |
 | Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-06 | met |
-| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's layouts, not signed off: 81,953 (run fresh-10) and 80,905 (run fresh-11) standard cells without fill, decap and taps, also 1.6 times the estimate, from 61,995 synthesized cells | fresh-06 (the clock report's cell count, the synthesis report); fresh-10 and fresh-11 (the picture script's count on each threshold step's database) | over the estimate |
+| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's latest layout, not signed off: 80,715 standard cells without fill, decap and taps (run fresh-13), also 1.6 times the estimate, from 61,985 synthesized cells | fresh-06 (the clock report's cell count, the synthesis report); fresh-13 (the picture script's count on its final database) | over the estimate |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-06 (`scripts/check_floorplan.tcl`) | met |
 | Final utilization | no limit | 61.2% outside the macros and halos | fresh-06 (`scripts/utilization.tcl`) | reported |
 | Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | fresh-06 | met (estimate, macros by their stated power) |
@@ -60,9 +60,9 @@ Other targets:
 |---|---|
 | `make synth` | ORFS synthesis at the slow corner, `build/ect/synth.v` |
 | `make floorplan` | the fixed outline, macros, pins, power grid, tie cells and scan swap, `build/ect/2_floorplan.odb` |
-| `make place` | timing-driven placement, with the input delays taken off the input ports that drive nothing so that the net weights follow real slacks, then port buffers and repair, `build/ect/3_place.odb` |
+| `make place` | timing-driven placement, with the input delays taken off the input ports that drive nothing so that the net weights follow real slacks and the capture logic of `mc_rd_valid`, `d2d_rd_credit` and `d2d_wr_valid` held at their pins (`flow/port_fences.tcl`), then port buffers and repair, `build/ect/3_place.odb` |
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` and the chain list `build/ect/scan_chains.txt`; the stage stops if the longest chain would exceed 1,000 flops |
-| `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching and repair, `build/ect/4_cts.odb` |
+| `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching (which fails if any connection outside the chains changes) and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
 | `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
