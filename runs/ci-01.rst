@@ -308,3 +308,13 @@ its last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 5 minutes
+
+Run ci-27, on a fresh clone of commit 3a880aa (run fresh-12's record, with
+the port fences and the new derates) with an empty HOME, passed in 9
+minutes, from 02:11 to 02:23 UTC on 2026-12-30, at a lower priority beside
+run fresh-13's detailed route; its last lines::
+
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 9 minutes
