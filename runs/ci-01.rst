@@ -318,3 +318,15 @@ run fresh-13's detailed route; its last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 9 minutes
+
+Run ci-28, on a fresh clone of commit 583e0e1 (the clock stage's restitch
+fix, the crossing entry and the records of runs fresh-12 and fresh-13) with
+an empty HOME, passed in 7 minutes, from 05:34 to 05:41 UTC on 2026-12-30,
+at a lower priority beside the first stages of run fresh-14. CI's flow ends
+at the scan stage of an untimed placement, so it runs neither the port
+fences nor the clock stage's restitch; its last lines::
+
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 7 minutes
