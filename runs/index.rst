@@ -1008,3 +1008,13 @@ reached, so the figure does not exist.
      - 0 (router), DRC pass
      - 12,275
      - ``fresh-13.rst``
+   * - fresh-14
+     - 7750f9c
+     - one ``make signoff`` from an empty build folder with the clock stage's restitch fix, recorded while running: the restitch changed no connection outside the chains; global route +23.4 ps with no overflow
+     - +23.4 (global route)
+     - 0.0 (global route)
+     - +0.1 (global route)
+     - 0
+     - \-
+     - \-
+     - ``fresh-14.rst``

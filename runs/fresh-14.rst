@@ -1,0 +1,40 @@
+Run fresh-14: release 1.4's build with the restitch fix
+=======================================================
+
+``flow/background.sh signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+commit 7750f9c beside the lock, with a new, empty build folder
+(``/var/cache/ect-fresh14-build``), on 14 threads, started at 05:33 UTC on
+2026-12-30. It is the seventh build of release 1.4 from an empty folder and
+the first with the clock stage's restitch fix of commit 179d42a. A build
+takes about four hours here, so it cannot reach the verdict before the
+session ends; this record gives what it had reached when it was written,
+and the build goes on unwatched.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Finished (UTC)
+     - Result
+   * - synthesis and floorplan
+     - 05:36
+     - as in run fresh-13
+   * - placement and scan
+     - 05:45
+     - the same scan database as run fresh-13's, byte for byte; the farthest fenced capture register 10.1 um from its pin; setup +1.0 ps after the placement's repair, ideal clocks
+   * - clock tree
+     - 05:51
+     - ``scan restitch: no input pin outside the chains changed its net``; setup -12.3 ps (tns -18.2 ps) and hold +8.6 ps with placement parasitics, as in run fresh-13
+   * - route: pin access, global route with two repairs
+     - 06:04
+     - overflow 0; +23.4 ps of setup (tns 0.0 ps) and hold +0.1 ps at global route (run fresh-13: +21.1 and +0.0 ps)
+
+What was not done
+-----------------
+
+No stage after those above is recorded here. The verdict, and so whether
+the restitch fix closes sign-off's equiv, rtl, gatesim, power and ir
+failures of run fresh-13, has not been seen.
