@@ -4,7 +4,7 @@ Ironwork-ECT release 1.3
 
 Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). A second such build of the same commit (run fresh-07) gave the same layout, byte for byte, and the same verdict. ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
 
-Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off. Six builds from an empty folder tried it (runs fresh-08 to fresh-13). The latest, run fresh-13 at commit d877019, met timing in sign-off (func setup +10.0 ps, hold +4.2 ps) and passed slack, electrical, DRC, LVS and routing, but sign-off failed it on equivalence, RTL, gate-level simulation, power and drop: the clock stage's scan restitch had moved a repair buffer that drove both the tag logic of ``u_flow.located_tag[5]`` and a chain's path to ``scan_out``, so that bit 5 of the read tag followed another flop. Commit 179d42a fixes the restitch and the stale crossing entry that also failed, and no build has run with it yet. Its layout holds 80,715 standard cells without fill, decap and taps, 1.6 times the requirements' estimate of about 50,000 placed instances, as release 1.3's does. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
+Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off. Six builds from an empty folder tried it (runs fresh-08 to fresh-13). The latest, run fresh-13 at commit d877019, met timing in sign-off (func setup +10.0 ps, hold +4.2 ps) and passed slack, electrical, DRC, LVS and routing, but sign-off failed it on equivalence, RTL, gate-level simulation, power and drop: the clock stage's scan restitch had moved a repair buffer that drove both the tag logic of ``u_flow.located_tag[5]`` and a chain's path to ``scan_out``, so that bit 5 of the read tag followed another flop. Commit 179d42a fixes the restitch and the stale crossing entry that also failed, and no build with it has reached a verdict (run fresh-14). Its layout holds 80,715 standard cells without fill, decap and taps, 1.6 times the requirements' estimate of about 50,000 placed instances, as release 1.3's does. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
 
 Contents
 ========
