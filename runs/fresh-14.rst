@@ -31,6 +31,15 @@ Stages
    * - route: pin access, global route with two repairs
      - 06:04
      - overflow 0; +23.4 ps of setup (tns 0.0 ps) and hold +0.1 ps at global route (run fresh-13: +21.1 and +0.0 ps)
+   * - route: detailed route
+     - 06:44
+     - 0 violations
+   * - ECO shift pass, with both extractions
+     - 06:50
+     - shift hold from -41.6 ps on 220 endpoints to +8.0 ps in the repair's view, 984 cells added; clock-pin slew 47.4 ps at the typical corner, no driver over the 56 ps target
+   * - ECO func round 1, before its repairs
+     - 06:52
+     - func setup -58.5 ps on 66 endpoints (tns -1,295.3 ps), hold -7.8 ps (run fresh-13: -61.1 ps on 46 endpoints, tns -761.7 ps); the round was still running when this record was written
 
 What was not done
 -----------------

@@ -1010,7 +1010,7 @@ reached, so the figure does not exist.
      - ``fresh-13.rst``
    * - fresh-14
      - 7750f9c
-     - one ``make signoff`` from an empty build folder with the clock stage's restitch fix, recorded while running: the restitch changed no connection outside the chains; global route +23.4 ps with no overflow
+     - one ``make signoff`` from an empty build folder with the clock stage's restitch fix, recorded while running: the restitch changed no connection outside the chains; global route +23.4 ps with no overflow; routed with 0 violations; -58.5 ps entering the first ECO round
      - +23.4 (global route)
      - 0.0 (global route)
      - +0.1 (global route)
