@@ -6,9 +6,8 @@ commit 7750f9c beside the lock, with a new, empty build folder
 (``/var/cache/ect-fresh14-build``), on 14 threads, started at 05:33 UTC on
 2026-12-30. It is the seventh build of release 1.4 from an empty folder and
 the first with the clock stage's restitch fix of commit 179d42a. A build
-takes about four hours here, so it cannot reach the verdict before the
-session ends; this record gives what it had reached when it was written,
-and the build goes on unwatched.
+takes about four hours here, so it could not reach the verdict before the
+session ended; this record gives what it had reached.
 
 Stages
 ------
@@ -44,6 +43,9 @@ Stages
 What was not done
 -----------------
 
-No stage after those above is recorded here. The verdict, and so whether
-the restitch fix closes sign-off's equiv, rtl, gatesim, power and ir
-failures of run fresh-13, has not been seen.
+The session ended while ECO func round 1 was running, and every run stopped
+with it. The build folder did not survive into the next session, so no
+later stage, no view and no verdict of this build exists. Whether the
+restitch fix closes sign-off's equiv, rtl, gatesim, power and ir failures of
+run fresh-13 was not seen in this run; run fresh-15 builds the same flow
+and RTL again from an empty folder.
