@@ -207,6 +207,7 @@ endef
 
 $(BUILD)/6_eco_pick1.odb: $(BUILD)/eco.inputs | $(BUILD)/5_route.odb
 	$(call ECO_EXTRACT,5_route.odb,6_eco_shift.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_shift_extract.log
+	$(STAGE_ENV) ECT_ECO_MODE=critical $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift_critical.log
 	$(STAGE_ENV) ECT_ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/6_eco_shift.log
 	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func1.spef) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(BUILD)/6_eco_func1_extract.log
 	$(call ECO_EXTRACT,6_eco_shift.odb,6_eco_func1.spef) ECT_CLOCK_SLEW_OUT=$(BUILD)/6_eco_clock_slew_func1.txt \

@@ -5,13 +5,13 @@ set mode $::env(ECT_ECO_MODE)
 # The func pass runs in rounds, each on the last one's routed result with
 # parasitics extracted from it
 set round [expr {[info exists ::env(ECT_ECO_ROUND)] ? $::env(ECT_ECO_ROUND) : 1}]
-set pass [expr {$mode eq "shift" ? "shift" : "func$round"}]
+set pass [expr {$mode in {shift critical} ? "shift" : "func$round"}]
 set start [clock seconds]
 
 # Print a step with the time since the start
 proc progress {text} {
   puts [format "eco %s: %s (%d s)" [dict get [list resume "resume $::pass" shifthold "$::pass shift hold" \
-    shift $::pass func $::pass] $::mode] $text \
+    critical "$::pass func list" shift $::pass func $::pass] $::mode] $text \
     [expr {[clock seconds] - $::start}]]
 }
 
@@ -28,6 +28,94 @@ proc report_state {label} {
     [sta::format_time [sta::worst_slack_cmd min] 1] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
+
+# List the nets of the func setup paths with less slack than a hold buffer's
+# delay at the slow corner (about 45 ps for a BUFx2 at RVT), for a shift
+# hold repair that does not time func
+proc write_critical_nets {file_name} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 \
+                      -endpoint_path_count 1 -slack_max 50 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      lappend pins [get_property $point pin]
+    }
+  }
+  set critical {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      set net [$iterm getNet]
+    } else {
+      set net [[$::block findBTerm [get_full_name $pin]] getNet]
+    }
+    if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+      dict set critical [$net getName] 1
+    }
+  }
+  set critical_file [open $file_name w]
+  if {[dict size $critical] > 0} {
+    puts $critical_file [join [dict keys $critical] \n]
+  }
+  close $critical_file
+  progress "[dict size $critical] nets on func setup paths under 50 ps listed"
+}
+
+# Repair hold in shift with the listed func nets held untouched, and fail if
+# the repair changed the pins of any of them
+proc repair_shift_hold {file_name} {
+  set critical_file [open $file_name]
+  set critical {}
+  foreach name [split [read -nonewline $critical_file] \n] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net '$name' to protect"
+    }
+    $net setDoNotTouch 1
+    lappend critical [list $net [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]]
+  }
+  close $critical_file
+  progress "[llength $critical] nets of short func setup paths protected"
+  progress "repair hold"
+  repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+  set touched 0
+  foreach entry $critical {
+    lassign $entry net pins
+    $net setDoNotTouch 0
+    if {$pins ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
+      incr touched
+    }
+  }
+  if {$touched > 0} {
+    error "eco: hold repair changed $touched protected nets"
+  }
+
+  # An endpoint whose every net is protected keeps its miss: in run
+  # fresh-15's trial, u_flow.read_enable_q at -3.7 ps from mc_rd_valid,
+  # which had +45.2 ps of func setup. Put a BUFx2 ahead of each such data
+  # pin, which delays that endpoint alone, up to three on one pin. The func
+  # round after it times func setup across them.
+  for {set step 1} {$step <= 3} {incr step} {
+    set pins {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+                        -endpoint_path_count 1 -slack_max -0.0001] {
+      set pin [get_property $path_end endpoint]
+      if {![$pin is_top_level_port]} {
+        lappend pins $pin [get_property $path_end slack]
+      }
+    }
+    if {$pins eq ""} {
+      break
+    }
+    foreach {pin slack} $pins {
+      incr ::hold_buffers
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name eco_hold_$::hold_buffers -net_name eco_hold_net_$::hold_buffers
+      progress [format "hold: %s at %.1f ps, behind a new BUFx2 (step %d)" [get_full_name $pin] \
+        $slack $step]
+    }
+  }
+}
+set ::hold_buffers 0
 
 # Annotate both corners from the SPEF that flow/eco_extract.tcl wrote from
 # this pass's input in a session of its own. Nets that an earlier pass
@@ -336,8 +424,10 @@ proc mend_slew {round} {
 # func round whose detailed route left violations, from the database that
 # it wrote, and routes again. A func round with ECT_ECO_THEN_SHIFT set stops
 # after its repairs, and the shifthold mode repairs hold in shift on that
-# database in a session of its own and then routes the round.
-if {$mode eq "shift"} {
+# database in a session of its own and then routes the round. The critical
+# mode times func on the routed database and lists the nets that the shift
+# pass's hold repair must leave alone.
+if {$mode in {shift critical}} {
   set input 5_route.odb
 } elseif {$mode eq "resume"} {
   set input 6_eco_failed.odb
@@ -373,6 +463,12 @@ if {$mode in {shift shifthold}} {
 }
 if {$mode ne "resume"} {
   report_state before
+}
+
+# List the func nets for the shift pass and stop
+if {$mode eq "critical"} {
+  write_critical_nets $build/6_eco_shift_critical.txt
+  exit
 }
 
 if {$mode ne "resume"} {
@@ -435,12 +531,15 @@ if {$mode ne "resume"} {
     # 3 ps, and run signoff-02 missed at the typical corner, which this
     # session does not load, by 1.9 ps. On run route-04 the margin of 8 ps
     # found 172 endpoints and inserted 203 buffers (3 ps: 40 and 45). The
-    # repair leaves setup alone, since scan_clk has 10 ns, and the func
-    # pass that follows times func setup across the new buffers.
+    # repair leaves setup alone, since scan_clk has 10 ns, and holds the
+    # nets of short func setup paths untouched, as the shifthold sessions
+    # do: in run fresh-15, without that, it put two BUFx2 cells at each of
+    # mc_rd_valid, d2d_rd_credit and d2d_wr_valid, about 60 ps in their
+    # func paths, and the first round read -32.5 ps from d2d_rd_credit into
+    # u_flow.adapter_full_q.
     progress "trim the mgmt delay chain"
     source flow/eco_clock.tcl
-    progress "repair hold"
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
+    repair_shift_hold $build/6_eco_shift_critical.txt
   } elseif {$mode eq "shifthold"} {
     # Repair hold in shift again, on the func repairs of this round and just
     # before its route. The func rounds route every signal net and the trunk
@@ -458,32 +557,7 @@ if {$mode ne "resume"} {
     # session does not time. In run clean-02 a buffer that this repair put
     # on d2d_wr_valid took 44 ps from the func path into
     # u_flow.write_gate_enable, and sign-off read -4.3 ps there.
-    set critical_file [open $build/6_eco_${pass}_critical.txt]
-    set critical {}
-    foreach name [split [read -nonewline $critical_file] \n] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: no net '$name' to protect"
-      }
-      $net setDoNotTouch 1
-      lappend critical $net
-    }
-    close $critical_file
-    progress "[llength $critical] nets of short func setup paths protected"
-    progress "repair hold"
-    repair_timing -hold -hold_margin 8 -max_buffer_percent 2 -verbose
-
-    # Release the nets and check that the repair left them alone
-    set touched 0
-    foreach net $critical {
-      $net setDoNotTouch 0
-      if {[dict get $connections $net] ne [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]} {
-        incr touched
-      }
-    }
-    if {$touched > 0} {
-      error "eco: hold repair changed $touched protected nets"
-    }
+    repair_shift_hold $build/6_eco_${pass}_critical.txt
   } else {
     # Repair slew and capacitance with scan_en and scan_mode free, then
     # hold without giving back setup. Case analysis hides constant nets
@@ -603,33 +677,7 @@ if {$mode ne "resume"} {
 
   # Hand a func round's repairs to its shift hold session
   if {$mode eq "func" && [info exists ::env(ECT_ECO_THEN_SHIFT)] && $::env(ECT_ECO_THEN_SHIFT)} {
-    # List the nets of the func setup paths with less slack than a hold
-    # buffer's delay at the slow corner (about 45 ps for a BUFx2 at RVT)
-    set pins {}
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 \
-                        -endpoint_path_count 1 -slack_max 50 -sort_by_slack] {
-      foreach point [get_property $path_end points] {
-        lappend pins [get_property $point pin]
-      }
-    }
-    set critical {}
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm ne "NULL" && $iterm ne ""} {
-        set net [$iterm getNet]
-      } else {
-        set net [[$block findBTerm [get_full_name $pin]] getNet]
-      }
-      if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
-        dict set critical [$net getName] 1
-      }
-    }
-    set critical_file [open $build/6_eco_${pass}_critical.txt w]
-    if {[dict size $critical] > 0} {
-      puts $critical_file [join [dict keys $critical] \n]
-    }
-    close $critical_file
-    progress "[dict size $critical] nets on func setup paths under 50 ps listed"
+    write_critical_nets $build/6_eco_${pass}_critical.txt
     write_db $build/6_eco_${pass}_repaired.odb
     progress "repairs written for the shift hold session"
     exit
