@@ -1010,7 +1010,7 @@ reached, so the figure does not exist.
      - ``fresh-13.rst``
    * - fresh-14
      - 7750f9c
-     - one ``make signoff`` from an empty build folder with the clock stage's restitch fix, recorded while running: the restitch changed no connection outside the chains; global route +23.4 ps with no overflow; routed with 0 violations; -58.5 ps entering the first ECO round
+     - one ``make signoff`` from an empty build folder with the clock stage's restitch fix: the restitch changed no connection outside the chains; global route +23.4 ps with no overflow; routed with 0 violations; -58.5 ps entering the first ECO round, where the session's end stopped it, with no verdict
      - +23.4 (global route)
      - 0.0 (global route)
      - +0.1 (global route)
@@ -1018,3 +1018,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``fresh-14.rst``
+   * - fresh-15
+     - 090d05c
+     - one ``make signoff`` from an empty build folder, the flow of commit 179d42a: routed with 0 violations, ECO round 2 and 281 threshold swaps to +10.1 ps; stopped at the latest-sink step, 23 write-path clock pins up to 368.3 ps against 350 ps (372.9 ps on the routed database); a sign-off run on that step's database in a separate folder passed the function, slack, electrical, layout and power checks
+     - +10.1
+     - 0.0
+     - +4.0
+     - 0
+     - 0 (router), DRC pass in the probe
+     - \-
+     - ``fresh-15.rst``

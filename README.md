@@ -6,13 +6,13 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 **Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-13 at commit d877019, met timing in sign-off (func setup +10.0 ps, hold +4.2 ps) and passed slack, electrical, DRC, LVS and routing, but its final netlist differs from the RTL in one bit of the read tag, because the clock stage's scan restitch moved a repair buffer that fed both logic and a scan output, and a crossing entry named a scan flop of release 1.3's layout ([runs/fresh-13.rst](runs/fresh-13.rst)). Commit 179d42a fixes both; no build with it has reached a verdict (run fresh-14, started from an empty folder, had reached global route with no overflow and +23.4 ps when recorded, [runs/fresh-14.rst](runs/fresh-14.rst)). Its failing checks, with their cause, are in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-15 at commit 090d05c (the flow of commit 179d42a), closed timing in the ECO stage (func setup +10.1 ps, hold +4.0 ps) and stopped at its latest-sink step: 23 `core_clk` register clock pins of the write path, behind three leaf buffers of one write tap, arrive up to 368.3 ps at the slow corner against the 350 ps insertion limit, and no fix for that is in the flow yet. A sign-off run on that step's database in a separate folder, a probe and not a sign-off, passed equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS, DRC and routing, so the clock stage's restitch fix of commit 179d42a mends the function failures of run fresh-13 ([runs/fresh-15.rst](runs/fresh-15.rst)). Run fresh-14, the same flow, ended in its first ECO round when the session stopped it, with no verdict ([runs/fresh-14.rst](runs/fresh-14.rst)). Commit b758b51 keeps the ECO shift pass's hold buffers off the func paths that run fresh-15's shift pass slowed; no build has run with it. Its miss, with its cause, is in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
-Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and release 1.4's failures in run fresh-13 (`ect:equiv`, `ect:rtl`, `ect:gatesim`, `ect:power`, `ect:ir`), which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
+Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and `core_clk_insertion_delay`, release 1.4's miss of the insertion limit in run fresh-15, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
 ## Targets and results
 
-The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures; the record of run fresh-13 gives its latest. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures; the record of run fresh-15 gives its latest. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The figures of this table come from run fresh-06 (commit 84d593d), the build of 
 | Clock-pin slew, typical corner | at most 60 ps | 53.4 ps, no pin over | fresh-06 | met |
 | Slew, all pins | at most 320 ps | no pin over; worst 317.5 ps at the fast corner | fresh-06 | met |
 | Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-06 | met |
-| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's latest layout, not signed off: 80,715 standard cells without fill, decap and taps (run fresh-13), also 1.6 times the estimate, from 61,985 synthesized cells | fresh-06 (the clock report's cell count, the synthesis report); fresh-13 (the picture script's count on its final database) | over the estimate |
+| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's latest layout, not signed off: 80,973 standard cells without fill, decap and taps (run fresh-15), also 1.6 times the estimate | fresh-06 (the clock report's cell count, the synthesis report); fresh-15 (the picture script's count on the database of its latest-sink step) | over the estimate |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-06 (`scripts/check_floorplan.tcl`) | met |
 | Final utilization | no limit | 61.2% outside the macros and halos | fresh-06 (`scripts/utilization.tcl`) | reported |
 | Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | fresh-06 | met (estimate, macros by their stated power) |
