@@ -74,7 +74,7 @@ Of the 368.3 ps, 36.8 ps is the wire from ``clkbuf_1_0__f_clock_write_tap_6``
 ``clkbuf_leaf_17`` (153.3, 36.3 um), whose input slew is 116.6 ps, and
 33.1 ps the wire from ``u_gate_write.icg`` to the first write spine
 buffer (slew 107.0 ps). The leaf net carries about 45 um of wire, 37 um of
-it on M5. In run fresh-13, whose clock stage differed only in the
+it on M5, and 4.8 kOhm in its extraction, one segment alone 899 Ohm. In run fresh-13, whose clock stage differed only in the
 restitch, the latest sink was 336.5 ps. The clock stage's own estimate
 with placement parasitics put tap 6 at 307.0 ps.
 
@@ -128,8 +128,22 @@ folder of its own gave::
   PASS  lvs          7 of 7 items passed
   PASS  drc          3 of 3 items passed
   PASS  routing      6 of 6 items passed
+  PASS  sdc          22 of 22 items passed
+  FAIL  clocks       10 of 13 items passed
+          fail port_skew/func/SS/core_clk: 0.055623 ns (at most 0.04545), u_wr_path.mc_wr_data[237]$_DFF_P_/CLK at 0.3424, mean 0.2868; 10 of 2432 port registers over
+          fail port_skew/func/TT/core_clk: 0.054032 ns (at most 0.04545), ... 10 of 2432 port registers over
+          fail port_skew/func/FF/core_clk: 0.052479 ns (at most 0.04545), ... 10 of 2432 port registers over
+  FAIL  record       19 of 20 items passed
+          fail excepted_endpoints: 646, recorded as 610 (within 0.02)
+  figures: ... synth_cells=61985 ... cell_area_um2=12294 ... power_mw=127.11 ... setup_slack_ns=0.010065 hold_slack_ns=0.003997 ...
+  SIGNOFF FAIL ect (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-VERDICT_PLACEHOLDER
+The clocks failure comes from the same late leaves: ten ``mc_wr_data``
+port registers behind them lie up to 55.6 ps from the mean arrival of the
+port registers at the slow corner, against the limit of 45.45 ps. The
+record failure compares with ``runs/signoff.csv``, which holds release
+1.3's figures; the probe ran without ``--record``, which a build's
+``make signoff`` passes.
 
 So the restitch fix of commit 179d42a mends the function failures of run
 fresh-13 (equiv, rtl, gatesim, power, ir) and the crossing entry; a first
@@ -137,7 +151,8 @@ run with ``--only equiv,rtl,gatesim`` and the release 1.4 rows still in
 ``signoff/pending`` failed only with ``nothing fails under the pending
 row``. This is a probe on a database that the flow stopped, not a
 sign-off: the build has no ``6_final.odb``, the own checks did not run,
-and the insertion delay is over the limit.
+and the insertion delay and the port registers' skew are over their
+limits.
 
 Picture
 -------
@@ -154,7 +169,8 @@ What was not done
 
 Release 1.4 is not signed off: the build stopped at the latest-sink step
 with 23 register clock pins over the 350 ps insertion limit, by up to
-18.3 ps. No GDS, views, own checks or sign-off run came from the build
+18.3 ps, and sign-off's clocks check fails on the same leaves' port
+registers. No GDS, views, own checks or sign-off run came from the build
 itself. A new build from an empty folder with commit b758b51 and a fix for
 the late write-tap leaves takes about four hours here and did not fit in
 the session.

@@ -1020,11 +1020,11 @@ reached, so the figure does not exist.
      - ``fresh-14.rst``
    * - fresh-15
      - 090d05c
-     - one ``make signoff`` from an empty build folder, the flow of commit 179d42a: routed with 0 violations, ECO round 2 and 281 threshold swaps to +10.1 ps; stopped at the latest-sink step, 23 write-path clock pins up to 368.3 ps against 350 ps (372.9 ps on the routed database); a sign-off run on that step's database in a separate folder passed the function, slack, electrical, layout and power checks
+     - one ``make signoff`` from an empty build folder, the flow of commit 179d42a: routed with 0 violations, ECO round 2 and 281 threshold swaps to +10.1 ps; stopped at the latest-sink step, 23 write-path clock pins up to 368.3 ps against 350 ps (372.9 ps on the routed database); a sign-off run on that step's database in a separate folder passed the function, slack, electrical, layout and power checks and failed clocks (port skew 55.6 ps against 45.45 ps, the same leaves)
      - +10.1
      - 0.0
      - +4.0
      - 0
      - 0 (router), DRC pass in the probe
-     - \-
+     - 12,294 (the probe)
      - ``fresh-15.rst``

@@ -6,9 +6,9 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 **Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-15 at commit 090d05c (the flow of commit 179d42a), closed timing in the ECO stage (func setup +10.1 ps, hold +4.0 ps) and stopped at its latest-sink step: 23 `core_clk` register clock pins of the write path, behind three leaf buffers of one write tap, arrive up to 368.3 ps at the slow corner against the 350 ps insertion limit, and no fix for that is in the flow yet. A sign-off run on that step's database in a separate folder, a probe and not a sign-off, passed equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS, DRC and routing, so the clock stage's restitch fix of commit 179d42a mends the function failures of run fresh-13 ([runs/fresh-15.rst](runs/fresh-15.rst)). Run fresh-14, the same flow, ended in its first ECO round when the session stopped it, with no verdict ([runs/fresh-14.rst](runs/fresh-14.rst)). Commit b758b51 keeps the ECO shift pass's hold buffers off the func paths that run fresh-15's shift pass slowed; no build has run with it. Its miss, with its cause, is in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-15 at commit 090d05c (the flow of commit 179d42a), closed timing in the ECO stage (func setup +10.1 ps, hold +4.0 ps) and stopped at its latest-sink step: 23 `core_clk` register clock pins of the write path, behind three leaf buffers of one write tap, arrive up to 368.3 ps at the slow corner against the 350 ps insertion limit, and no fix for that is in the flow yet. A sign-off run on that step's database in a separate folder, a probe and not a sign-off, passed equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS, DRC and routing, so the clock stage's restitch fix of commit 179d42a mends the function failures of run fresh-13; it failed `clocks` on the port registers behind the same late leaves, 55.6 ps from the mean against 45.45 ps ([runs/fresh-15.rst](runs/fresh-15.rst)). Run fresh-14, the same flow, ended in its first ECO round when the session stopped it, with no verdict ([runs/fresh-14.rst](runs/fresh-14.rst)). Commit b758b51 keeps the ECO shift pass's hold buffers off the func paths that run fresh-15's shift pass slowed; no build has run with it. Its misses, with their cause, are in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
-Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and `core_clk_insertion_delay`, release 1.4's miss of the insertion limit in run fresh-15, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
+Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and release 1.4's misses in run fresh-15, `core_clk_insertion_delay` and `ect:clocks`, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
 ## Targets and results
 
