@@ -64,7 +64,7 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` and the chain list `build/ect/scan_chains.txt`; the stage stops if the longest chain would exceed 1,000 flops |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching (which fails if any connection outside the chains changes) and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a shift pass that trims the mgmt delay chain and repairs hold in shift, then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a session that lists the nets of func setup paths under 50 ps on the routed database, a shift pass that trims the mgmt delay chain and repairs hold in shift with those nets held untouched (an endpoint left with every net held gets a buffer ahead of its data pin), then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run; make fails if either fails. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
