@@ -78,6 +78,18 @@ it on M5, and 4.8 kOhm in its extraction, one segment alone 899 Ohm. In run fres
 restitch, the latest sink was 336.5 ps. The clock stage's own estimate
 with placement parasitics put tap 6 at 307.0 ps.
 
+A probe on the step's database, outside the flow, drove the three
+leaves from a new BUFx12f at (145.9, 28.5 um) on ``clknet_0_clock_write_tap_6``,
+the net ahead of their driver, and timed the new and changed nets from
+placement estimates with every other net extracted. Their 23 registers
+then clocked at 295.2 to 303.2 ps (from 362.2 to 368.3 ps), but setup into
+seven ``u_wr_path.in_data`` registers, which capture ``d2d_wr_data``, fell
+by about 60 ps to as low as -46.3 ps (``in_data[228]``, +14.9 ps before),
+``crc_delta[3]`` to -22.7 ps, and hold from ``in_data[228]`` to -8.8 ps.
+These registers need a clock between the port registers' mean and the
+insertion limit, about 335 to 350 ps at the slow corner, and the split
+alone overshoots it.
+
 No fix for this is in the flow yet. The cause lies in the clock stage or
 its route, so a fix needs a build from the clock stage on; none was made
 or tried in this run.
