@@ -86,9 +86,12 @@ then clocked at 295.2 to 303.2 ps (from 362.2 to 368.3 ps), but setup into
 seven ``u_wr_path.in_data`` registers, which capture ``d2d_wr_data``, fell
 by about 60 ps to as low as -46.3 ps (``in_data[228]``, +14.9 ps before),
 ``crc_delta[3]`` to -22.7 ps, and hold from ``in_data[228]`` to -8.8 ps.
-These registers need a clock between the port registers' mean and the
-insertion limit, about 335 to 350 ps at the slow corner, and the split
-alone overshoots it.
+Ten of the 23 are port registers (nine ``in_data`` and
+``mc_wr_data[237]``). Sign-off's port skew reads ``mc_wr_data[237]`` at
+342.4 ps against a mean of 286.8 ps and a limit of 45.45 ps, so those
+registers must clock about 10 ps earlier in its terms, while
+``in_data[228]`` has only +14.9 ps of setup: the window between the two
+is narrow, and the split overshoots it by far.
 
 No fix for this is in the flow yet. The cause lies in the clock stage or
 its route, so a fix needs a build from the clock stage on; none was made
@@ -150,8 +153,8 @@ folder of its own gave::
   figures: ... synth_cells=61985 ... cell_area_um2=12294 ... power_mw=127.11 ... setup_slack_ns=0.010065 hold_slack_ns=0.003997 ...
   SIGNOFF FAIL ect (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The clocks failure comes from the same late leaves: ten ``mc_wr_data``
-port registers behind them lie up to 55.6 ps from the mean arrival of the
+The clocks failure comes from the same late leaves: ten port registers
+behind them (``u_wr_path.in_data`` and ``mc_wr_data[237]``) lie up to 55.6 ps from the mean arrival of the
 port registers at the slow corner, against the limit of 45.45 ps. The
 record failure compares with ``runs/signoff.csv``, which holds release
 1.3's figures; the probe ran without ``--record``, which a build's
