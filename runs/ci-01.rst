@@ -330,3 +330,14 @@ fences nor the clock stage's restitch; its last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-30, on a fresh clone of commit 68e660d (the ECO shift pass's
+protected func nets and the records of run fresh-15) with an empty HOME,
+passed in 7 minutes, from 06:56 to 07:03 UTC on 2026-12-31. CI's flow ends
+at the scan stage of an untimed placement, so it runs no ECO session; its
+last lines::
+
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 7 minutes
