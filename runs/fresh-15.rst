@@ -75,8 +75,12 @@ Of the 368.3 ps, 36.8 ps is the wire from ``clkbuf_1_0__f_clock_write_tap_6``
 33.1 ps the wire from ``u_gate_write.icg`` to the first write spine
 buffer (slew 107.0 ps). The leaf net carries about 45 um of wire, 37 um of
 it on M5, and 4.8 kOhm in its extraction, one segment alone 899 Ohm. In run fresh-13, whose clock stage differed only in the
-restitch, the latest sink was 336.5 ps. The clock stage's own estimate
-with placement parasitics put tap 6 at 307.0 ps.
+restitch, the latest sink was 336.5 ps. On the clock stage's database,
+with the stage's own wire model (M5 for clock nets, placement estimates),
+a probe read the same pin at 311.1 ps, with 27.7 fF on the leaf-driving
+net and 36.3 ps through ``clkbuf_leaf_17``: the routed and extracted net
+carries 62% more capacitance, and the pin arrives 61.8 ps later on the
+routed database.
 
 A probe on the step's database, outside the flow, drove the three
 leaves from a new BUFx12f at (145.9, 28.5 um) on ``clknet_0_clock_write_tap_6``,
