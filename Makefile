@@ -57,7 +57,7 @@ FLOOR_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/corners.tcl flow/pict
 PLACE_INPUTS := flow/place.tcl flow/corners.tcl flow/port_fences.tcl flow/port_buffers.tcl scripts/check_placed.tcl flow/picture.tcl \
 	flow/picture.py constraints/func.sdc
 
-.PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow signoff
+.PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow ci-eco-route signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -94,7 +94,7 @@ $(BUILD)/3_place_ci.odb: $(BUILD)/place_ci.inputs | $(BUILD)/2_floorplan.odb
 
 # Continuous integration
 ci:
-	$(MAKE) -j4 -Oline ci-model ci-bench ci-flow
+	$(MAKE) -j4 -Oline ci-model ci-bench ci-flow ci-eco-route
 	signoff run signoff/ect.toml --early $(BUILD)/3_place_ci.odb
 	ECT_DB=$(BUILD)/3_place_ci.odb ECT_SETTINGS=flow/config.mk ECT_CHAINS=$(CI_SCAN)/scan_chains.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl
@@ -107,6 +107,13 @@ ci-bench:
 
 ci-flow:
 	$(MAKE) THREADS=$(CI_THREADS) $(CI_SCAN)/scan_chains.txt
+
+# The ECO stage's route recovery against a stand-in router: a route that
+# leaves violations is routed again after the nets that its report names
+# lose their wires (tests/eco_route/test_eco_route.tcl)
+ci-eco-route:
+	mkdir -p build
+	$(OPENROAD) tests/eco_route/test_eco_route.tcl 2>&1 | tee build/eco_route_test.log
 
 # Scan, clock tree, routing and views
 SCAN_INPUTS := flow/scan_stitch.tcl flow/corners.tcl constraints/func.sdc

@@ -709,43 +709,6 @@ if {$mode ne "resume"} {
   global_connect
 }
 
-# Remove the wires of the nets that a detailed route report names. Clock
-# nets keep theirs unless a violation names no other net, since a new clock
-# wire moves the arrivals (run eco-03 rerouted two tap roots so).
-proc clear_reported_nets {report_file} {
-  set file [open $report_file]
-  set text [read $file]
-  close $file
-  set names {}
-  foreach violation [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
-      set net [$::block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$::block findNet [string map {\\ {}} $name]]
-      }
-      if {$net eq "NULL"} {
-        error "eco: no net $name from $report_file"
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        lappend nets $net
-      }
-    }
-    set signals [lmap net $nets {expr {[$net getSigType] eq "CLOCK" ? [continue] : $net}}]
-    foreach net [expr {[llength $signals] ? $signals : $nets}] {
-      dict set names $net 1
-    }
-  }
-  set cleared 0
-  foreach net [dict keys $names] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  return $cleared
-}
-
 # Take the wires off every signal net and every clock trunk net, so that
 # the detailed router routes them all again from their guides. Routing only
 # the changed nets did not converge: run eco-03 kept 447 violations from the
@@ -782,10 +745,10 @@ if {$mode eq "resume"} {
 } else {
   progress "[clear_signal_wires] signal and trunk nets lose their wires"
 }
-set violations [eco_detailed_route $drc_report]
+set violations [eco_route_clean $drc_report]
 if {$violations > 0} {
   write_db $build/6_eco_failed.odb
-  error "eco: detailed route leaves $violations violations; ECT_ECO_MODE=resume routes the nets that its report names"
+  error "eco: detailed route leaves $violations violations after [expr {$::eco_resumes + 1}] routes; ECT_ECO_MODE=resume routes the nets that its report names"
 }
 global_connect
 if {![design_is_routed -verbose]} {

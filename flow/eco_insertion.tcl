@@ -316,9 +316,9 @@ if {$mode eq "edit"} {
     global_connect
     global_route -end_incremental -congestion_report_file $build/6_eco_insertion_congestion.rpt
     source flow/eco_route.tcl
-    set violations [eco_detailed_route $build/6_eco_insertion_drc.rpt]
+    set violations [eco_route_clean $build/6_eco_insertion_drc.rpt]
     if {$violations > 0} {
-      error "eco insertion: detailed route leaves $violations violations"
+      error "eco insertion: detailed route leaves $violations violations after [expr {$::eco_resumes + 1}] routes"
     }
     global_connect
   }
@@ -330,12 +330,16 @@ if {$mode eq "edit"} {
   exit
 }
 
-# Check the extracted result; the insertion limit holds in func
+# Check the extracted result. A latest sink over the insertion limit is
+# reported as a miss with its figure, and the build goes on to its views and
+# its verdict: the own clock check (scripts/clock_report.tcl) judges the limit
+# on the final database, and make signoff fails on it.
 if {$mode eq "func"} {
   lassign [latest_sink] where latest
   progress [format "latest sink %s at %.1f ps, limit %s ps" $where $latest $limit]
   if {$latest > $limit} {
-    error [format "eco insertion: latest sink %s at %.1f ps, over the limit of %s ps" $where $latest $limit]
+    progress [format "MISS: latest sink %s at %.1f ps, over the limit of %s ps; %d clock pins over it" \
+      $where $latest $limit [llength [late_sinks $limit]]]
   }
 }
 if {[sta::worst_slack_cmd min] < 0} {

@@ -53,3 +53,57 @@ proc eco_detailed_route {drc_report} {
   progress "$violations violations after detailed route, attempt $attempt"
   return $violations
 }
+
+# Remove the wires of the nets that a detailed route report names. Clock
+# nets keep theirs unless a violation names no other net, since a new clock
+# wire moves the arrivals (run eco-03 rerouted two tap roots so).
+proc clear_reported_nets {report_file} {
+  set file [open $report_file]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach violation [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $violation] {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {\\ {}} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "eco: no net $name from $report_file"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    set signals [lmap net $nets {expr {[$net getSigType] eq "CLOCK" ? [continue] : $net}}]
+    foreach net [expr {[llength $signals] ? $signals : $nets}] {
+      dict set names $net 1
+    }
+  }
+  set cleared 0
+  foreach net [dict keys $names] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# Route in detail until the report is clean. The violations that a route
+# leaves are taken up as the resume mode takes them up: the nets that the
+# report names lose their wires and the router routes again, at most
+# eco_resumes times, each report kept beside the first with the number of
+# its route. Returns the number of violations of the last route.
+set ::eco_resumes 3
+proc eco_route_clean {drc_report} {
+  set violations [eco_detailed_route $drc_report]
+  for {set resume 1} {$violations > 0 && $resume <= $::eco_resumes} {incr resume} {
+    set kept "[file rootname $drc_report]_$resume.rpt"
+    file copy -force $drc_report $kept
+    progress "$violations violations left; [clear_reported_nets $kept] nets that $kept names lose their wires, route again ($resume of $::eco_resumes)"
+    set violations [eco_detailed_route $drc_report]
+  }
+  return $violations
+}
