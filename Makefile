@@ -57,7 +57,7 @@ FLOOR_INPUTS := flow/floorplan.tcl flow/scan_swap.tcl flow/corners.tcl flow/pict
 PLACE_INPUTS := flow/place.tcl flow/corners.tcl flow/port_fences.tcl flow/port_buffers.tcl scripts/check_placed.tcl flow/picture.tcl \
 	flow/picture.py constraints/func.sdc
 
-.PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow ci-eco-route signoff
+.PHONY: synth floorplan place scan cts route eco gds views own-checks ci ci-model ci-bench ci-flow ci-eco-route ci-one-decoder signoff
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -94,7 +94,7 @@ $(BUILD)/3_place_ci.odb: $(BUILD)/place_ci.inputs | $(BUILD)/2_floorplan.odb
 
 # Continuous integration
 ci:
-	$(MAKE) -j4 -Oline ci-model ci-bench ci-flow ci-eco-route
+	$(MAKE) -j4 -Oline ci-model ci-bench ci-flow ci-eco-route ci-one-decoder
 	signoff run signoff/ect.toml --early $(BUILD)/3_place_ci.odb
 	ECT_DB=$(BUILD)/3_place_ci.odb ECT_SETTINGS=flow/config.mk ECT_CHAINS=$(CI_SCAN)/scan_chains.txt \
 	  $(OPENROAD) scripts/check_floorplan.tcl
@@ -114,6 +114,15 @@ ci-flow:
 ci-eco-route:
 	mkdir -p build
 	$(OPENROAD) tests/eco_route/test_eco_route.tcl 2>&1 | tee build/eco_route_test.log
+
+# The bench on the one-decoder build (scripts/one_decoder.py), which the
+# sign-off bench does not run since it overrides no parameter; then the same
+# on a one-line fault that changes that build alone, which must fail
+ONE_DECODER_FAULT := rtl/ect_flow_control.sv 'localparam int STAGES = (DECODERS == 1) ? 4 : 3;' \
+	'localparam int STAGES = (DECODERS == 0) ? 4 : 3;'
+ci-one-decoder:
+	python3 scripts/one_decoder.py --work build/one_decoder
+	python3 scripts/one_decoder.py --work build/one_decoder_fault --replace $(ONE_DECODER_FAULT) --expect-fail
 
 # Scan, clock tree, routing and views
 SCAN_INPUTS := flow/scan_stitch.tcl flow/corners.tcl constraints/func.sdc

@@ -62,7 +62,7 @@ Trims
 
 After the leaf trees are built, the stage reads the mean late arrival at the slow corner of the sinks below each register tap, macro tap and entry gate copy. The target is the latest mean of a register tap or an entry gate copy. Each branch that is early gets ``BUFx4f_ASAP7_75t_SL`` trims in series ahead of its tap buffer or its gate's CLK pin, one per 18 ps of lag. A branch within 13.5 ps of the target gets none. Each trim drives a single input and adds about the same delay. The stage makes up to five passes, because the target rises by 1 to 2 ps with each pass (run cts-14). Entry taps are not trimmed, because the copies below one tap drive different numbers of registers. Run cts-14 placed 5,001 trims, and its last target was 310.7 ps (``clock_read_tap_1``).
 
-The trims are set from placement estimates. Routed, a copy with one register far from it can come later than the rest: in run clean-03 ``u_table.entry[40].stored[30]``, 21.1 um from its copy ``clock_entry_40_gate_6_0_cell``, clocked at 350.1 ps at the slow corner, about 11 ps after every other sink. The last step of the ECO stage (``flow/eco_insertion.tcl``) therefore takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner with extracted parasitics, where func setup into its registers and enable keeps 5 ps after the trim's slow delay, and func and shift hold out of its registers keep 5 ps after the larger of its slow and fast delays. It leaves alone a copy that drives a clock cell, and a copy whose trim hangs on a shared net, since that net's new route would move every other copy on it. It then routes the trim's input net to the gate, and the func check after the route fails if the latest sink is over the 350 ps limit. In run clean-04 it took ``clock_trim_4901_cell`` (16.0 ps at the slow corner, 8.4 ps at the fast corner) off ahead of that copy, and the latest sink became ``u_table.head[54]`` at 339.2 ps in the step's own timing. In run fresh-06, the build of release 1.3, the latest sink read 337.5 ps before the step, so it took no trim off.
+The trims are set from placement estimates. Routed, a copy with one register far from it can come later than the rest: in run clean-03 ``u_table.entry[40].stored[30]``, 21.1 um from its copy ``clock_entry_40_gate_6_0_cell``, clocked at 350.1 ps at the slow corner, about 11 ps after every other sink. The last step of the ECO stage (``flow/eco_insertion.tcl``) therefore takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner with extracted parasitics, where func setup into its registers and enable keeps 5 ps after the trim's slow delay, and func and shift hold out of its registers keep 5 ps after the larger of its slow and fast delays. It leaves alone a copy that drives a clock cell, and a copy whose trim hangs on a shared net, since that net's new route would move every other copy on it. It then routes the trim's input net to the gate, and the func check after the route prints a latest sink over the 350 ps limit as a miss with its figure and goes on; the own clock check judges the limit on the final database. In run clean-04 it took ``clock_trim_4901_cell`` (16.0 ps at the slow corner, 8.4 ps at the fast corner) off ahead of that copy, and the latest sink became ``u_table.head[54]`` at 339.2 ps in the step's own timing. In run fresh-06, the build of release 1.3, the latest sink read 337.5 ps before the step, so it took no trim off.
 
 Scan restitching
 ----------------

@@ -4,7 +4,7 @@ Ironwork-ECT design review
 
 The plan was reviewed before design work, by reading it and redoing its arithmetic against the requirements, and then fixed. Rows R1 to R26 come from that review, and rows S1 to S4 from a second reading of the same plan.
 
-Bench runs are the testbench's ``+test=`` runs. The tested build is ``DECODERS`` = 2.
+Bench runs are the testbench's ``+test=`` runs. The sign-off bench runs the build with ``DECODERS`` = 2; ``make ci`` runs the same runs on a one-decoder build too, at the RTL only (run one-decoder-01).
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +59,7 @@ Bench runs are the testbench's ``+test=`` runs. The tested build is ``DECODERS``
      - With one decoder, back-to-back lines overwrite codeword 1 before it is decoded, and the first line leaves wrong but self-consistent.
      - serious
      - One valid in two cycles for a one-decoder build. A violating line leaves poisoned and is counted.
-     - ``test=protocol`` (meaningful only with ``DECODERS`` = 1)
+     - ``test=protocol`` on the one-decoder build (``make ci``)
    * - R10
      - The single-port log can be asked for two entries in one cycle, from a corrected read and a corrected write.
      - serious

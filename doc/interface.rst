@@ -709,7 +709,7 @@ Where requests meet
      - Protocol error. The credit is ignored.
    * - Back-to-back valids, ``DECODERS`` = 1
      - ``mc_rd_valid`` in the cycle after a ``mc_rd_valid``, whether or not that one was accepted
-     - Protocol error. The line is not captured, takes a buffer entry and leaves poisoned with its own tag. With ``DECODERS`` = 2 (the tested build) back-to-back valids are normal traffic.
+     - Protocol error. The line is not captured, takes a buffer entry and leaves poisoned with its own tag. With ``DECODERS`` = 2 (the shipped build) back-to-back valids are normal traffic.
    * - One adapter credit
      - Two or more lines waiting
      - One line departs. The next waits for the next credit.

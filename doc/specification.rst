@@ -289,7 +289,7 @@ One decoder
 
 ``DECODERS`` in ``ect_pkg`` sets the number of syndrome and locate units (planned 2, accepted 1 to 2). With one decoder, the unit serves codeword 0 at edge 2 and codeword 1 at edge 3, the input register holds the line for two cycles, and the results meet at edge 4. L3 is written one edge later and the latency is 6 cycles. Reads then halve to 35.2 GB/s, and a ``mc_rd_valid`` in the cycle after a ``mc_rd_valid`` is a protocol error.
 
-The shipped and tested build is ``DECODERS`` = 2, and the back-to-back rule applies only to a one-decoder build. The first synthesis records the cell counts of both builds.
+The shipped build is ``DECODERS`` = 2, and the back-to-back rule applies only to a one-decoder build. The sign-off bench runs the shipped build; ``make ci`` runs the same bench on a one-decoder build as well, at the RTL only (run one-decoder-01). The first synthesis records the cell counts of both builds.
 
 Write path
 ==========

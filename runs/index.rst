@@ -1028,3 +1028,23 @@ reached, so the figure does not exist.
      - 0 (router), DRC pass in the probe
      - 12,294 (the probe)
      - ``fresh-15.rst``
+   * - one-decoder-01
+     - the commit that added the test
+     - the bench on the one-decoder build (``make ci-one-decoder``): nine runs pass with a latency of 6 cycles; with the fault ``(DECODERS == 0) ? 4 : 3`` for ``STAGES`` in ``ect_flow_control`` all nine fail
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``one-decoder-01.rst``
+   * - eco-route-test-01
+     - 51dd58a
+     - the ECO stage's route recovery against a stand-in router (``make ci-eco-route``): nine checks pass; five fail when no second route is allowed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco-route-test-01.rst``

@@ -6,7 +6,7 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 **Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-15 at commit 090d05c (the flow of commit 179d42a), closed timing in the ECO stage (func setup +10.1 ps, hold +4.0 ps) and stopped at its latest-sink step: 23 `core_clk` register clock pins of the write path, behind three leaf buffers of one write tap, arrive up to 368.3 ps at the slow corner against the 350 ps insertion limit, and no fix for that is in the flow yet. A sign-off run on that step's database in a separate folder, a probe and not a sign-off, passed equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS, DRC and routing, so the clock stage's restitch fix of commit 179d42a mends the function failures of run fresh-13; it failed `clocks` on the port registers behind the same late leaves, 55.6 ps from the mean against 45.45 ps ([runs/fresh-15.rst](runs/fresh-15.rst)). Run fresh-14, the same flow, ended in its first ECO round when the session stopped it, with no verdict ([runs/fresh-14.rst](runs/fresh-14.rst)). Commit b758b51 keeps the ECO shift pass's hold buffers off the func paths that run fresh-15's shift pass slowed; no build has run with it. Its misses, with their cause, are in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-15 at commit 090d05c (the flow of commit 179d42a), closed timing in the ECO stage (func setup +10.1 ps, hold +4.0 ps) and stopped at its latest-sink step: 23 `core_clk` register clock pins of the write path, behind three leaf buffers of one write tap, arrive up to 368.3 ps at the slow corner against the 350 ps insertion limit, and no fix for that is in the flow yet. A sign-off run on that step's database in a separate folder, a probe and not a sign-off, passed equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS, DRC and routing, so the clock stage's restitch fix of commit 179d42a mends the function failures of run fresh-13; it failed `clocks` on the port registers behind the same late leaves, 55.6 ps from the mean against 45.45 ps ([runs/fresh-15.rst](runs/fresh-15.rst)). Run fresh-14, the same flow, ended in its first ECO round when the session stopped it, with no verdict ([runs/fresh-14.rst](runs/fresh-14.rst)). Commit b758b51 keeps the ECO shift pass's hold buffers off the func paths that run fresh-15's shift pass slowed, and commit 51dd58a routes again, in the same session, the nets that an ECO route's report names when the route leaves violations (a build of commit cbe8693 on two other machines stopped on one such violation in ECO round 3), and lets a latest sink over 350 ps go on to the views and the verdict as a miss, which the own clock check still fails; no build has reached a verdict with them. Its misses, with their cause, are in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
 Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and release 1.4's misses in run fresh-15, `core_clk_insertion_delay` and `ect:clocks`, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, synthesis and a plain global placement on 15 threads, the scan stage on that placement (in `build/ect/ci_scan/`), `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check, which holds the chains that the scan stage listed to the limit.
+It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, synthesis and a plain global placement on 15 threads, the scan stage on that placement (in `build/ect/ci_scan/`), `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check, which holds the chains that the scan stage listed to the limit. Beside them it runs two tests of its own: the ECO stage's route recovery against a stand-in router (`tests/eco_route/test_eco_route.tcl`), and the bench on the one-decoder build that *Specification*, section One decoder, accepts, which the sign-off bench does not run since it overrides no parameter (`scripts/one_decoder.py`, run one-decoder-01). The second also runs on a one-line fault that only that build shows, `STAGES` of `rtl/ect_flow_control.sv` taken as `(DECODERS == 0) ? 4 : 3`, and passes only if the bench fails on it.
 
 Other targets:
 
@@ -64,7 +64,7 @@ Other targets:
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` and the chain list `build/ect/scan_chains.txt`; the stage stops if the longest chain would exceed 1,000 flops |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching (which fails if any connection outside the chains changes) and repair, `build/ect/4_cts.odb` |
 | `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a session that lists the nets of func setup paths under 50 ps on the routed database, a shift pass that trims the mgmt delay chain and repairs hold in shift with those nets held untouched (an endpoint left with every net held gets a buffer ahead of its data pin), then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231 (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and fails if the latest sink is then over 350 ps (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
+| `make eco` | the ECO stage alone: a session that lists the nets of func setup paths under 50 ps on the routed database, a shift pass that trims the mgmt delay chain and repairs hold in shift with those nets held untouched (an endpoint left with every net held gets a buffer ahead of its data pin), then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231, and when a route leaves violations the nets that its report names lose their wires and are routed again, at most three more times, before the stage fails (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and prints a latest sink still over 350 ps as a miss with its figure, which the own clock check judges on the final database (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run; make fails if either fails. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
