@@ -341,3 +341,18 @@ last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-31, on a fresh clone of commit b0fd5b4 (the ECO route recovery and its
+test, and the bench on the one-decoder build) with an empty HOME, passed in 8
+minutes, from 16:41 to 16:49 UTC on 2026-12-31, at a lower priority beside
+the first stages of run fresh-16. Besides the earlier steps it ran
+``make ci-eco-route`` and ``make ci-one-decoder``; its lines from them and
+its last lines::
+
+  test eco route: PASS
+  one_decoder: 9 runs pass on the one-decoder build, read latency 6 cycles
+  one_decoder: 9 of 9 runs fail, and figures decoders read_latency_cycles are wrong on the fault, as expected
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 8 minutes

@@ -1048,3 +1048,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``eco-route-test-01.rst``
+   * - ci-31
+     - b0fd5b4
+     - CI on a fresh clone with an empty HOME, passed in 8 minutes, with the ECO route recovery test and the one-decoder bench and its fault
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
