@@ -1058,3 +1058,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - fresh-16
+     - 51dd58a (the stage inputs of b0fd5b4)
+     - one ``make signoff`` from an empty build folder with the ECO route recovery: routed with 0 violations, ECO round 3 and 235 threshold swaps to +10.0 ps; the latest-sink step printed its miss (376.5 ps, 27 pins) and went on; sign-off failed routing (12 M6 spacing markers on trim nets that the step routed again beside kept trunk wires), clocks open (port skew 58.1 ps); own clock check missed insertion, skew and port-register spread
+     - +10.1
+     - 0.0
+     - +5.1
+     - 0
+     - 0 (router), 12 (sign-off routing check), DRC pass
+     - 12,306.6
+     - ``fresh-16.rst``

@@ -6,13 +6,13 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 **Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-15 at commit 090d05c (the flow of commit 179d42a), closed timing in the ECO stage (func setup +10.1 ps, hold +4.0 ps) and stopped at its latest-sink step: 23 `core_clk` register clock pins of the write path, behind three leaf buffers of one write tap, arrive up to 368.3 ps at the slow corner against the 350 ps insertion limit, and no fix for that is in the flow yet. A sign-off run on that step's database in a separate folder, a probe and not a sign-off, passed equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS, DRC and routing, so the clock stage's restitch fix of commit 179d42a mends the function failures of run fresh-13; it failed `clocks` on the port registers behind the same late leaves, 55.6 ps from the mean against 45.45 ps ([runs/fresh-15.rst](runs/fresh-15.rst)). Run fresh-14, the same flow, ended in its first ECO round when the session stopped it, with no verdict ([runs/fresh-14.rst](runs/fresh-14.rst)). Commit b758b51 keeps the ECO shift pass's hold buffers off the func paths that run fresh-15's shift pass slowed, and commit 51dd58a routes again, in the same session, the nets that an ECO route's report names when the route leaves violations (a build of commit cbe8693 on two other machines stopped on one such violation in ECO round 3), and lets a latest sink over 350 ps go on to the views and the verdict as a miss, which the own clock check still fails; no build has reached a verdict with them. Its misses, with their cause, are in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The latest build of release 1.4 from an empty folder, run fresh-16 (the flow of commit 51dd58a, the stage inputs of commit b0fd5b4), ran `make signoff` to its verdict: `SIGNOFF FAIL ect (not signed off): 26 passed; failed: routing; open: clocks`, and the own clock check failed; make stopped with status 2 after the verdict ([runs/fresh-16.rst](runs/fresh-16.rst)). Func setup +10.1 ps and hold +5.1 ps at sign-off, with equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS and DRC passing. It misses in two places. 27 `core_clk` register clock pins of the write path, behind leaf buffers of one write tap, arrive up to 376.5 ps at the slow corner against the 350 ps insertion limit, so the own clock check misses insertion delay (376.5 ps), skew (85.4 ps against 80 ps) and the port registers' spread (59.9 ps against 35 ps), and sign-off's `clocks` finds ten port registers 58.1 ps from the mean against 45.45 ps; run fresh-15 traced those leaves ([runs/fresh-15.rst](runs/fresh-15.rst)). And the ECO's latest-sink step took 31 clock trims off ahead of entry gates and routed their nets again beside the kept trunk wires, where sign-off's `routing` finds 12 M6 spacing markers that the router did not report. No fix for either is in the flow yet. Since commit 51dd58a an ECO route that leaves violations routes the nets that its report names again in the same session (a build of commit cbe8693 on two other machines stopped on one such violation in ECO round 3; run fresh-16's routes needed no such step, and a stand-in router exercises it in CI, run eco-route-test-01), and the latest-sink step prints a sink over 350 ps as a miss and the build goes on to its verdict. Its misses, with their cause, are in [signoff/pending](signoff/pending). The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
-Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and release 1.4's misses in run fresh-15, `core_clk_insertion_delay` and `ect:clocks`, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
+Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and release 1.4's misses in run fresh-16, `core_clk_insertion_delay`, `core_clk_skew`, `core_clk_port_register_spread`, `ect:clocks` and `ect:routing`, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
 
 ## Targets and results
 
-The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout has no sign-off figures; the record of run fresh-15 gives its latest. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout is not signed off; the record of run fresh-16 gives its latest figures. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The figures of this table come from run fresh-06 (commit 84d593d), the build of 
 | Clock-pin slew, typical corner | at most 60 ps | 53.4 ps, no pin over | fresh-06 | met |
 | Slew, all pins | at most 320 ps | no pin over; worst 317.5 ps at the fast corner | fresh-06 | met |
 | Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-06 | met |
-| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's latest layout, not signed off: 80,973 standard cells without fill, decap and taps (run fresh-15), also 1.6 times the estimate | fresh-06 (the clock report's cell count, the synthesis report); fresh-15 (the picture script's count on the database of its latest-sink step) | over the estimate |
+| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's latest layout, not signed off: 81,152 standard cells without fill, decap and taps (run fresh-16), also 1.6 times the estimate | fresh-06 (the clock report's cell count, the synthesis report); fresh-16 (the picture script's count and sign-off's placed cells on its final database) | over the estimate |
 | Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-06 (`scripts/check_floorplan.tcl`) | met |
 | Final utilization | no limit | 61.2% outside the macros and halos | fresh-06 (`scripts/utilization.tcl`) | reported |
 | Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | fresh-06 | met (estimate, macros by their stated power) |
