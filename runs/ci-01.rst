@@ -356,3 +356,13 @@ its last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 8 minutes
+
+Run ci-32, on a fresh clone of commit 851f27f (run fresh-16's record and
+pending rows) with an empty HOME, passed in 7 minutes, from 21:35 to 21:42 UTC
+on 2026-12-31, beside a sign-off run of the routing and clocks checks on run
+fresh-16's build; its last lines::
+
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 7 minutes

@@ -115,6 +115,18 @@ and in release 1.3's build the step took no trim, so it routed nothing. The
 ECO rounds route the trunk nets again with the signal nets for the same
 reason (run eco-06 and run signoff-05); the latest-sink step does not.
 
+With the ``signoff/pending`` of commit 851f27f, which lists ``ect:routing``
+and the new figures, ``signoff run signoff/ect.toml --only routing,clocks``
+with an ``--out`` folder of its own, on the same build, gave::
+
+  OPEN  routing      5 of 6 items passed
+          fail rules/Metal_Spacing/M6: 12 in .../routing/violations.txt: clock_buffer_entry_gate and clock_trim_3636 at 145.500 56.512 um, ...
+  OPEN  clocks       10 of 13 items passed
+  SIGNOFF PARTIAL ect (not signed off): 0 passed; open: routing, clocks; not run: ...
+
+so each of the two failures now lies under its pending row; the whole run
+was not repeated with that file.
+
 Own checks
 ----------
 

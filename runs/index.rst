@@ -1068,3 +1068,13 @@ reached, so the figure does not exist.
      - 0 (router), 12 (sign-off routing check), DRC pass
      - 12,306.6
      - ``fresh-16.rst``
+   * - ci-32
+     - 851f27f
+     - CI on a fresh clone with an empty HOME, passed in 7 minutes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
