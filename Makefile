@@ -128,7 +128,7 @@ ci-one-decoder:
 SCAN_INPUTS := flow/scan_stitch.tcl flow/corners.tcl constraints/func.sdc
 CTS_INPUTS := flow/cts.tcl flow/corners.tcl flow/port_buffers.tcl flow/picture.tcl flow/picture.py \
 	constraints/func.sdc
-ROUTE_INPUTS := flow/route.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
+ROUTE_INPUTS := flow/route.tcl flow/clock_split.tcl flow/corners.tcl flow/names.tcl flow/picture.tcl flow/picture.py \
 	flow/route_picture.py constraints/func.sdc
 ECO_INPUTS := flow/eco.tcl flow/eco_skew.tcl flow/eco_vt.tcl flow/eco_clock.tcl flow/eco_extract.tcl flow/eco_clock_slew.tcl \
 	flow/eco_route.tcl flow/eco_judge.tcl flow/eco_pick.py flow/eco_round_result.sh \

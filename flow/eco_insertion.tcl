@@ -308,14 +308,17 @@ if {$mode eq "edit"} {
   }
   progress "[llength $kept] of [llength $trims] trims taken off"
 
-  # Fill the rows where the trims stood and route the changed nets. The
-  # router keeps the other wires, though their extraction can shift slightly.
+  # Fill the rows where the trims stood and route the changed nets with the
+  # trunk nets, which lose their wires (clear_trunk_wires in
+  # flow/eco_route.tcl). The router keeps the other wires, though their
+  # extraction can shift slightly.
+  source flow/eco_route.tcl
   if {[llength $kept] > 0} {
     filler_placement $fillers
     check_placement
     global_connect
     global_route -end_incremental -congestion_report_file $build/6_eco_insertion_congestion.rpt
-    source flow/eco_route.tcl
+    progress "[clear_trunk_wires] trunk nets lose their wires, to be routed with the changed clock nets"
     set violations [eco_route_clean $build/6_eco_insertion_drc.rpt]
     if {$violations > 0} {
       error "eco insertion: detailed route leaves $violations violations after [expr {$::eco_resumes + 1}] routes"

@@ -1,11 +1,32 @@
 # Ironwork-ECT ECO detailed route
 
+# Take the wires off every trunk net, the clock nets that carry the
+# clock_trunk rule, so that the router routes them again with a clock net
+# that lost its wires. Routed beside kept trunk wires, a new clock wire is
+# held only to a minimum-width wire's spacing: in run fresh-16 the latest-
+# sink step routed the nets of 31 trims that it took off so, and sign-off
+# found 12 M6 Metal Spacing markers, each between such a net and a kept
+# trunk wire, where the router had reported none. The ECO rounds route the
+# trunk again with the signal nets for the same reason (flow/eco.tcl).
+# Returns the number of nets that lost their wires.
+proc clear_trunk_wires {} {
+  set cleared 0
+  foreach net [$::block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
 # Route in detail and return the number of violations in the report. The
 # router can stop with DRT-1231 (a pin without an access point) on a net
 # that kept its wires, even one that the edit never touched. The nets of
 # that pin's cell then lose their wires and the route starts again, as the
 # router's own log advises. A clock net keeps its wires unless the pin
-# itself is its load, since a new clock wire moves the arrivals.
+# itself is its load, since a new clock wire moves the arrivals; when one
+# loses them, the trunk nets lose theirs too (clear_trunk_wires).
 proc eco_detailed_route {drc_report} {
   for {set attempt 1} {1} {incr attempt} {
     progress "detailed route, attempt $attempt"
@@ -30,18 +51,25 @@ proc eco_detailed_route {drc_report} {
       }
       set inst [$iterm getInst]
       set cleared 0
+      set clocks 0
       foreach other [$inst getITerms] {
         set net [$other getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" &&
             ([$net getSigType] ne "CLOCK" || $other eq $iterm)} {
           odb::dbWire_destroy [$net getWire]
           incr cleared
+          if {[$net getSigType] eq "CLOCK"} {
+            incr clocks
+          }
         }
       }
       if {$cleared == 0} {
         error "eco: DRT-1231 at $name, and no net of [$inst getName] has wires to take off"
       }
       progress "DRT-1231 at $name: $cleared nets of [$inst getName] lose their wires"
+      if {$clocks > 0} {
+        progress "DRT-1231 at $name: a clock net lost its wires, and [clear_trunk_wires] trunk nets lose theirs"
+      }
     }
   }
   if {![file exists $drc_report]} {
@@ -56,7 +84,9 @@ proc eco_detailed_route {drc_report} {
 
 # Remove the wires of the nets that a detailed route report names. Clock
 # nets keep theirs unless a violation names no other net, since a new clock
-# wire moves the arrivals (run eco-03 rerouted two tap roots so).
+# wire moves the arrivals (run eco-03 rerouted two tap roots so). When a
+# clock net loses its wires, the trunk nets lose theirs too
+# (clear_trunk_wires).
 proc clear_reported_nets {report_file} {
   set file [open $report_file]
   set text [read $file]
@@ -82,11 +112,18 @@ proc clear_reported_nets {report_file} {
     }
   }
   set cleared 0
+  set clocks 0
   foreach net [dict keys $names] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
+      if {[$net getSigType] eq "CLOCK"} {
+        incr clocks
+      }
     }
+  }
+  if {$clocks > 0} {
+    incr cleared [clear_trunk_wires]
   }
   return $cleared
 }

@@ -99,6 +99,12 @@ if {[grt::have_routes]} {
     repair_antennas -jumper_only
   }
 
+  # Split the nets of the leaf trees that the global routes stretched, and
+  # route the changed nets (flow/clock_split.tcl)
+  puts "route: clock nets stretched by global routing"
+  source flow/clock_split.tcl
+  split_stretched_clock_nets
+
   # Repair slew and capacitance on global-route parasitics
   puts "route: repair design"
   estimate_parasitics -global_routing
