@@ -110,7 +110,8 @@ ci-flow:
 
 # The ECO stage's route recovery against a stand-in router: a route that
 # leaves violations is routed again after the nets that its report names
-# lose their wires (tests/eco_route/test_eco_route.tcl)
+# lose their wires, and the trunk nets with any clock net among them
+# (tests/eco_route/test_eco_route.tcl)
 ci-eco-route:
 	mkdir -p build
 	$(OPENROAD) tests/eco_route/test_eco_route.tcl 2>&1 | tee build/eco_route_test.log

@@ -62,7 +62,14 @@ Trims
 
 After the leaf trees are built, the stage reads the mean late arrival at the slow corner of the sinks below each register tap, macro tap and entry gate copy. The target is the latest mean of a register tap or an entry gate copy. Each branch that is early gets ``BUFx4f_ASAP7_75t_SL`` trims in series ahead of its tap buffer or its gate's CLK pin, one per 18 ps of lag. A branch within 13.5 ps of the target gets none. Each trim drives a single input and adds about the same delay. The stage makes up to five passes, because the target rises by 1 to 2 ps with each pass (run cts-14). Entry taps are not trimmed, because the copies below one tap drive different numbers of registers. Run cts-14 placed 5,001 trims, and its last target was 310.7 ps (``clock_read_tap_1``).
 
-The trims are set from placement estimates. Routed, a copy with one register far from it can come later than the rest: in run clean-03 ``u_table.entry[40].stored[30]``, 21.1 um from its copy ``clock_entry_40_gate_6_0_cell``, clocked at 350.1 ps at the slow corner, about 11 ps after every other sink. The last step of the ECO stage (``flow/eco_insertion.tcl``) therefore takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner with extracted parasitics, where func setup into its registers and enable keeps 5 ps after the trim's slow delay, and func and shift hold out of its registers keep 5 ps after the larger of its slow and fast delays. It leaves alone a copy that drives a clock cell, and a copy whose trim hangs on a shared net, since that net's new route would move every other copy on it. It then routes the trim's input net to the gate, and the func check after the route prints a latest sink over the 350 ps limit as a miss with its figure and goes on; the own clock check judges the limit on the final database. In run clean-04 it took ``clock_trim_4901_cell`` (16.0 ps at the slow corner, 8.4 ps at the fast corner) off ahead of that copy, and the latest sink became ``u_table.head[54]`` at 339.2 ps in the step's own timing. In run fresh-06, the build of release 1.3, the latest sink read 337.5 ps before the step, so it took no trim off.
+The trims are set from placement estimates. Routed, a copy with one register far from it can come later than the rest: in run clean-03 ``u_table.entry[40].stored[30]``, 21.1 um from its copy ``clock_entry_40_gate_6_0_cell``, clocked at 350.1 ps at the slow corner, about 11 ps after every other sink. The last step of the ECO stage (``flow/eco_insertion.tcl``) therefore takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner with extracted parasitics, where func setup into its registers and enable keeps 5 ps after the trim's slow delay, and func and shift hold out of its registers keep 5 ps after the larger of its slow and fast delays. It leaves alone a copy that drives a clock cell, and a copy whose trim hangs on a shared net, since that net's new route would move every other copy on it. It then routes the trim's input net to the gate, together with every trunk net, whose wires it takes off first, and the func check after the route prints a latest sink over the 350 ps limit as a miss with its figure and goes on; the own clock check judges the limit on the final database. In run clean-04 it took ``clock_trim_4901_cell`` (16.0 ps at the slow corner, 8.4 ps at the fast corner) off ahead of that copy, and the latest sink became ``u_table.head[54]`` at 339.2 ps in the step's own timing. In run fresh-06, the build of release 1.3, the latest sink read 337.5 ps before the step, so it took no trim off.
+
+Stretched leaf nets
+-------------------
+
+The leaf trees and the trims rest on the stage's own wire model, from placement, which cannot see a net that the global router takes round crowded columns. In run fresh-16 the global router took ``clknet_1_0__leaf_clock_write_tap_6``, a BUFx12f driving 14 leaf buffers over a box of 19 by 33 um beside ram[3], over 181.5 um of wire, twice the length of any other net of the trees (149 um on M5). Its far leaves took 39.6 ps of wire delay at global route and 42.0 ps routed, where no other net of the trees took more than 15.0 ps, and their registers arrived up to 376.5 ps at the slow corner once routed, against the 350 ps insertion limit; the stage's model had put them at 311.1 ps (run fresh-15).
+
+Since commit 4c9fb59 the routing stage therefore reads the leaf trees on the global routes' parasitics before its repairs (``flow/clock_split.tcl``). A net whose driver and loads are all cells of the tree builder, and whose wire delay to a load exceeds 20 ps at the slow corner, gets a copy of its driver (``clkbuf_split_N``) on the same input, at the centre of the loads that take more than 10 ps, and those loads move to it. BUFx4f_ASAP7_75t_SL trims (``clkbuf_split_N_trim_K``), one per 18 ps of lag, then bring the moved registers to the mean arrival of those left on the net, as the clock stage trims its taps. The stage's setup and hold repairs follow on the same parasitics. In a trial on run fresh-16's global-routed database (run clock-split-01), 5 of the 14 leaves moved to the copy, whose registers went from 338.9 to 301.2 ps on average against 301.5 ps for those left on the net, so no trim was needed, and the latest ``core_clk`` sink fell to 331.4 ps at global route.
 
 Scan restitching
 ----------------
@@ -92,6 +99,7 @@ Regional gates and twin       ICGx8DC_ASAP7_75t_SL                    five gates
 Entry gates                   ICGx4_ASAP7_75t_SL                      1,355 copies of 128 gates, at most 8 flops each
 Spine, taps, ungated head     BUFx12f_ASAP7_75t_SL
 Trims                         BUFx4f_ASAP7_75t_SL                     ``clock_trim_N``, 5,001 in run cts-14
+Split copies                  the driver's cell                       ``clkbuf_split_N`` at global route, 1 in run clock-split-01
 Mgmt delay chain              BUFx4f_ASAP7_75t_SL                     18 in run cts-14
 Leaf trees                    BUFx4f, BUFx6f, BUFx8, BUFx12f (SLVT)   root buffer BUFx12f_ASAP7_75t_SL
 Useful-skew buffers           BUFx4f_ASAP7_75t_SL                     ``eco_skew_N``, 2 in run eco-10
@@ -99,7 +107,7 @@ Useful-skew buffers           BUFx4f_ASAP7_75t_SL                     ``eco_skew
 
 The trunk nets carry the non-default rule ``clock_trunk``, which triples the width (0.096 um) and doubles the spacing (0.064 um) on M6 and M7. Until run cts-15 it doubled the width too, and a wire of twice the minimum width broke the kit's rule against M6 and M7 edges of an even multiple of the minimum width at every short piece and jog (M6.W.3 and M7.W.3 in run signoff-eco03). They run from the root mux output through the gates, the twin, the ungated head and the spine to the tap outputs. The leaf trees are built with ``-apply_ndr none``, and the entry gate outputs, the trims and the mgmt chain use the default rule too. The trunk cells are set FIRM after legalization, and later detailed placement leaves them where the stage put them.
 
-The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes every signal net and every trunk net again in each of its func rounds, with the same ranges. Its first rounds kept the trunk wires and routed the signal nets beside them, and the router held the new wires to a narrow wire's spacing from the wide trunk wires: run signoff-05 found 129 spacing markers on M6 and M7, each beside a trunk net. Routed in one session with the signal nets, the trunk had none (run eco-07).
+The routing stage routes signals on M2 to M7 and keeps clock nets on M4 to M7, off the resistive lower layers on which routed leaf wires lengthened the earlier tree (section Budget). The rule names only M6 and M7, so a trunk wire that the router puts on M4 or M5 has the default width and spacing. The ECO stage routes every signal net and every trunk net again in each of its func rounds, with the same ranges. Its first rounds kept the trunk wires and routed the signal nets beside them, and the router held the new wires to a narrow wire's spacing from the wide trunk wires: run signoff-05 found 129 spacing markers on M6 and M7, each beside a trunk net. Routed in one session with the signal nets, the trunk had none (run eco-07). A clock net routed again beside kept trunk wires meets the same: in run fresh-16 the ECO's latest-sink step routed the input nets of the 31 trims that it took off so, and sign-off found 12 M6 spacing markers between them and ``clock_ungated``, ``clock_read_spine2_1`` and ``clock_buffer_entry_gate``, where the router had reported none. Since commit 4c9fb59, whenever a step of the ECO stage takes the wires off a clock net (the latest-sink step, the recovery of a route that leaves violations, and the restart after DRT-1231), every trunk net loses its wires too and is routed again with it (``clear_trunk_wires`` in ``flow/eco_route.tcl``).
 
 The ECO stage also edits the tree below the taps. Before each func round, a session at the typical corner lists every clock driver whose register clock pins read over 56 ps of slew, and the round mends each one ahead of its repairs. An entry gate copy is left alone. A buffer behind it would make its registers, which are among the latest sinks, later still, and sizing it up to ICGx5 made ``clock_entry_13_gate_8_1_cell`` worse in run fresh-03, from 60.6 to 69.2 ps once it was legalized 4.5 um away and routed (*Design review*, row K3). A buffer whose loads all lie more than 20 um from it moves to their centre. Run eco-07 moved ``clkbuf_3_3_0_clock_read_tap_6`` and ``clkbuf_3_7_0_clock_read_tap_6`` this way, and both clock port registers. A buffer with only some loads that far away gets a clock buffer (``eco_clock_N``, BUFx4f_ASAP7_75t_SL) for them, unless it clocks port registers, and any other driver is sized up. The round reports where each moved or resized clock cell lands after legalization, and fails if a new buffer leaves a load on its old net. Up to commit 9abfb3f the buffer was never inserted, because the stage escaped the load pins' names twice (*Design review*, row E1), so the layouts of releases 1.1 and 1.2 hold no ``eco_clock`` cell. In every func round, ``flow/eco_skew.tcl`` delays the clock of capture flops whose setup slack is short while the paths that they launch and their hold at D and SI have slack to give. Each such group of up to eight flops on one leaf net gets a BUFx4f_ASAP7_75t_SL in front of its clock pins, about 18 ps at the slow corner, and no flop is delayed past the latest register's arrival or past 335 ps at the slow corner. The ceiling keeps a delayed flop clear of the latest sinks, since in run clean-04 a delayed ``u_table.head`` flop was the latest sink of the block at 339.2 ps. ``insert_buffer`` appends a number to the name given, so release 1.2's layout has two skew buffers, ``eco_skew_118777`` and ``eco_skew_218778``, on five ``u_table.head`` flops below ``clock_buffer_tap_8``. Release 1.3's layout (run fresh-06) has none, and no ``eco_clock`` cell either, since its ECO stage, which then added skew from the second round on, stopped after the first round and its slew session found no driver over 56 ps. Registers of ``mc_`` and ``d2d_`` port paths are left alone. The paths that this serves cross from one region's spine to another's, where the 5% derate takes about 45 ps from the unshared 300 ps of clock path even though the two flops clock within a few ps of each other (run eco-07).
 

@@ -52,7 +52,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, synthesis and a plain global placement on 15 threads, the scan stage on that placement (in `build/ect/ci_scan/`), `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check, which holds the chains that the scan stage listed to the limit. Beside them it runs two tests of its own: the ECO stage's route recovery against a stand-in router (`tests/eco_route/test_eco_route.tcl`), and the bench on the one-decoder build that *Specification*, section One decoder, accepts, which the sign-off bench does not run since it overrides no parameter (`scripts/one_decoder.py`, run one-decoder-01). The second also runs on a one-line fault that only that build shows, `STAGES` of `rtl/ect_flow_control.sv` taken as `(DECODERS == 0) ? 4 : 3`, and passes only if the bench fails on it.
+It runs the model's self-test, `signoff run signoff/ect.toml --only lock,design,bench,mutants,coverage`, synthesis and a plain global placement on 15 threads, the scan stage on that placement (in `build/ect/ci_scan/`), `signoff run signoff/ect.toml --early` on that placement, and the floorplan and scan check, which holds the chains that the scan stage listed to the limit. Beside them it runs two tests of its own: the ECO stage's route recovery against a stand-in router, including the trunk nets that are routed again with a clock net (`tests/eco_route/test_eco_route.tcl`, runs eco-route-test-01 and eco-route-test-02), and the bench on the one-decoder build that *Specification*, section One decoder, accepts, which the sign-off bench does not run since it overrides no parameter (`scripts/one_decoder.py`, run one-decoder-01). The second also runs on a one-line fault that only that build shows, `STAGES` of `rtl/ect_flow_control.sv` taken as `(DECODERS == 0) ? 4 : 3`, and passes only if the bench fails on it.
 
 Other targets:
 
@@ -63,8 +63,8 @@ Other targets:
 | `make place` | timing-driven placement, with the input delays taken off the input ports that drive nothing so that the net weights follow real slacks and the capture logic of `mc_rd_valid`, `d2d_rd_credit` and `d2d_wr_valid` held at their pins (`flow/port_fences.tcl`), then port buffers and repair, `build/ect/3_place.odb` |
 | `make scan` | 16 scan chains stitched by location and the scan_en tree, `build/ect/3_scan.odb` and the chain list `build/ect/scan_chains.txt`; the stage stops if the longest chain would exceed 1,000 flops |
 | `make cts` | clock trunk, leaf trees, mgmt delay chain, chain restitching (which fails if any connection outside the chains changes) and repair, `build/ect/4_cts.odb` |
-| `make route` | global routing with repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
-| `make eco` | the ECO stage alone: a session that lists the nets of func setup paths under 50 ps on the routed database, a shift pass that trims the mgmt delay chain and repairs hold in shift with those nets held untouched (an endpoint left with every net held gets a buffer ahead of its data pin), then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231, and when a route leaves violations the nets that its report names lose their wires and are routed again, at most three more times, before the stage fails (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net and prints a latest sink still over 350 ps as a miss with its figure, which the own clock check judges on the final database (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
+| `make route` | global routing; then each net of the leaf trees whose wire delay to a load exceeds 20 ps on the global routes' parasitics gets a copy of its driver for its far loads, trimmed to the registers left on the net (`flow/clock_split.tcl`); repair, fill and detailed routing (`build/ect/5_route.odb`), then the ECO stage |
+| `make eco` | the ECO stage alone: a session that lists the nets of func setup paths under 50 ps on the routed database, a shift pass that trims the mgmt delay chain and repairs hold in shift with those nets held untouched (an endpoint left with every net held gets a buffer ahead of its data pin), then up to three func rounds that mend clock-pin slew, add useful skew at capture flops (`flow/eco_skew.tcl`), repair slew and hold but not setup, and route every signal net and the clock trunk nets again from their guides; each routed round is extracted and timed in func and shift, with its clock-pin slew at the typical corner (`flow/eco_round_result.sh`), the next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins (`flow/eco_pick.py`), or once a trial of the threshold step on a choice that misses only setup would close it; every round repairs hold in shift once more before its route, keeping its buffers off the nets of func setup paths under 50 ps; the routing steps share one recovery from DRT-1231, and when a route leaves violations the nets that its report names lose their wires and are routed again, at most three more times, before the stage fails; whenever a clock net loses its wires, every clock trunk net loses its wires too and is routed again with it (`flow/eco_route.tcl`); then a step swaps the cells of the setup paths that are left to a lower threshold of the same cell, which changes no wire (`flow/eco_vt.tcl`); the last step takes the last trim off each entry gate copy whose registers clock after 340 ps at the slow corner, where func setup and hold and shift hold keep 5 ps after the trim's delay, routes that net with the trunk nets and prints a latest sink still over 350 ps as a miss with its figure, which the own clock check judges on the final database (`flow/eco_insertion.tcl`), `build/ect/6_final.odb` |
 | `make` or `make views` | GDS and the hand-off views under `build/ect/views/`, read back by `scripts/check_views.py` |
 | `make signoff` | every stage, then the whole sign-off run with the project's own checks beside it, whose lines are printed after the run; make fails if either fails. `SIGNOFF_ARGS=--record` records the run in `runs/signoff.csv` |
 | `make own-checks` | the project's own checks alone, each run even when one before it fails |
