@@ -1078,3 +1078,23 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - clock-split-01
+     - 4c9fb59 (on run fresh-16's databases)
+     - trial of ``flow/clock_split.tcl`` on run fresh-16's global routes: ``clknet_1_0__leaf_clock_write_tap_6`` (181.5 um routed, 39.6 ps of wire delay) split, 5 of 14 leaves moved, their registers 338.9 to 301.2 ps, latest core_clk sink 355.0 to 331.4 ps at global route
+     - +3.2 (global route, before repair)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``clock-split-01.rst``
+   * - eco-route-test-02
+     - 4c9fb59
+     - the route recovery test with the trunk case: ten checks pass; seven fail with no second route, one with the trunk kept
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``eco-route-test-02.rst``
