@@ -202,5 +202,13 @@ proc split_stretched_clock_nets {} {
       [$copy getName] [split_sink_mean $moved] [split_sink_mean $left]]
   }
   puts "clock split: [llength $splits] nets split, $trims trims"
+
+  # Estimate once on placement. The edits above were made while the estimator
+  # watched the database, and it keeps the changed nets on a list of invalid
+  # parasitics that an estimate from the global routes does not clear; the
+  # stage's repair_design then stopped with EST-0104 (inconsistent parasitics
+  # state) in run fresh-17. An estimate on placement clears the list, and the
+  # stage estimates on the global routes again before it repairs.
+  estimate_parasitics -placement
   return [llength $splits]
 }
