@@ -1098,3 +1098,23 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``eco-route-test-02.rst``
+   * - fresh-17
+     - 4c9fb59
+     - one ``make signoff`` from an empty build folder with the clock split: global route overflow 0, ``clknet_1_0__leaf_clock_write_tap_6`` split (its moved registers 340.5 to 309.1 ps at global route); then the stage's ``repair_design`` stopped with EST-0104 (inconsistent parasitics state); no verdict
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - ``fresh-17.rst``
+   * - insertion-trunk-01
+     - 4c9fb59 (on run fresh-16's last ECO round)
+     - the threshold and latest-sink steps with the trunk routed again: 31 trims off, 134 trunk nets routed again, 0 router violations; sign-off's routing check finds no marker (12 in run fresh-16); func setup +6.7 ps, hold +4.1 ps
+     - +6.7
+     - \-
+     - +4.1
+     - \-
+     - 0 (router), 0 (sign-off routing check)
+     - \-
+     - ``insertion-trunk-01.rst``
