@@ -267,7 +267,7 @@ To see the check fail, add ``--break``. It then checks a copy of the views in wh
 Open items
 ==========
 
-* Release 1.4, the layout that ``make`` builds from this commit with the log's mark and removal, is not signed off. Its latest build from an empty folder (run fresh-16, commit b0fd5b4) reached sign-off with func setup +10.1 ps and hold +5.1 ps and failed it: 27 register clock pins of the write path arrive at up to 376.5 ps, over the 350 ps insertion limit, with ten port registers behind them over sign-off's port skew limit, and 12 M6 spacing markers lie on clock trim nets that the ECO's last step routed again (``signoff/pending``). Views built from this commit are not a hand-off. Release 1.3 is the signed-off layout, and it loses a log entry on ``mgmt_rst_n`` as described under Resets.
+* Release 1.4, the layout that ``make`` builds from this commit with the log's mark and removal, is not signed off. Its latest build from an empty folder (run fresh-16, commit b0fd5b4) reached sign-off with func setup +10.1 ps and hold +5.1 ps and failed it: 27 register clock pins of the write path arrive at up to 376.5 ps, over the 350 ps insertion limit, with ten port registers behind them over sign-off's port skew limit, and 12 M6 spacing markers lie on clock trim nets that the ECO's last step routed again. The flow mends both since commits 4c9fb59 and de4dbcf, and no build with those mends has reached a verdict yet. Views built from this commit are not a hand-off. Release 1.3 is the signed-off layout, and it loses a log entry on ``mgmt_rst_n`` as described under Resets.
 * Release 1.3, run fresh-06's layout at commit 84d593d, is signed off: one ``make signoff`` from an empty build folder (run fresh-06) and ``signoff run --release`` on the same build (run release-1.3) both end with ``SIGNOFF PASS`` (*Release notes*, release 1.3). Release 1.2, run clean-04's layout, was signed off in a build assembled over three make calls, and release 1.1, run eco-10's layout, was signed off with ECO rounds built by earlier commits and adopted. Release 1.0, the older layout of run eco-01, is not signed off.
 * The GDS of release 1.0 breaks DRC, LVS and the router's rules, because the ECO stage wrote its database after extraction had re-encoded the wires. Do not merge that GDS into a tape-out.
 * Small margins in release 1.3 (run fresh-06): func setup +10.3 ps at the slow corner, hold +6.6 ps in func and +3.0 ps in shift at the fast corner, the latter from ``d2d_wr_data[76]`` to ``u_wr_path.in_data[76]``, and port registers 32.2 ps from the mean against 35 ps at the fast corner. Clock-pin slew is 53.4 ps against 60 ps at the typical corner. A top that times the block flat can read hold inside it a few ps worse than the block does alone, so it should check hold at the port registers again, since +3.0 ps is what the block keeps on its own.
