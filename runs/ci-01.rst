@@ -366,3 +366,16 @@ fresh-16's build; its last lines::
     16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
   check_floorplan: pass
   ci: passed in 7 minutes
+
+Run ci-33, on a fresh clone of commit afb50f6 (the clock split, the trunk
+routed again with clock nets and its test case, and their records) with an
+empty HOME, passed in 8 minutes, from 23:50 to 23:58 UTC on 2026-12-31, at a
+lower priority beside the first stages of run fresh-19; its lines from the
+route recovery test and its last lines::
+
+  test eco route: pass case 4, wires at the second route: n1 n2
+  test eco route: PASS
+  check: scan chains
+    16 chains for 16 scan port pairs, 12706 flops, longest 945, limit 1000
+  check_floorplan: pass
+  ci: passed in 8 minutes

@@ -1118,3 +1118,13 @@ reached, so the figure does not exist.
      - 0 (router), 0 (sign-off routing check)
      - \-
      - ``insertion-trunk-01.rst``
+   * - ci-33
+     - afb50f6
+     - CI on a fresh clone with an empty HOME, passed in 8 minutes, with the route recovery test's trunk case
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - ``ci-01.rst``
