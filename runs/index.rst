@@ -1128,3 +1128,13 @@ reached, so the figure does not exist.
      - \-
      - \-
      - ``ci-01.rst``
+   * - fresh-19
+     - fb954ac
+     - one ``make signoff`` from an empty build folder with the clock split and the trunk's second route: ``clknet_1_0__leaf_clock_write_tap_6`` split at global route, routed with 0 violations, ECO round 1 kept and 327 threshold swaps; latest sink 340.2 ps; ``SIGNOFF PASS ect: 28 passed``, every own check passed; release 1.4
+     - +10.0
+     - 0.0
+     - +0.8
+     - 0
+     - 0 (router), routing check pass, DRC pass
+     - 12,305.0
+     - ``fresh-19.rst``
