@@ -1,10 +1,8 @@
 ==========================
-Ironwork-ECT release 1.3
+Ironwork-ECT release 1.4
 ==========================
 
-Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). A second such build of the same commit (run fresh-07) gave the same layout, byte for byte, and the same verdict. ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one.
-
-Release 1.4, which ``make`` builds from the current commit with the event log's mark and removal in the RTL, is not released and not signed off. Ten builds from an empty folder tried it (runs fresh-08 to fresh-17). The latest, run fresh-16 at commit b0fd5b4 (the flow of commit 51dd58a), ran ``make signoff`` to its verdict: ``SIGNOFF FAIL ect (not signed off): 26 passed; failed: routing; open: clocks``, with func setup +10.1 ps and hold +5.1 ps, and equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS and DRC passing. 27 ``core_clk`` register clock pins of ``u_wr_path``, behind leaf buffers of the write region's tap 6, arrive up to 376.5 ps at the slow corner, over the 350 ps insertion limit, so the own clock check misses insertion delay, skew (85.4 ps against 80 ps) and the port registers' spread (59.9 ps against 35 ps), and sign-off's ``clocks`` finds ten port registers 58.1 ps from the mean against 45.45 ps. The ECO's latest-sink step took 31 clock trims off and routed their nets again beside the kept trunk wires, and sign-off's ``routing`` finds 12 M6 spacing markers on them. Commits 4c9fb59 and de4dbcf mend both in the flow: the routing stage splits a leaf-tree net that the global routes stretch, and the ECO routes the trunk nets again with any clock net that loses its wires (runs clock-split-01 and insertion-trunk-01); no build with both has reached a verdict yet (run fresh-17 stopped at global route on the split's first form). That layout holds 81,152 standard cells without fill, decap and taps, 1.6 times the requirements' estimate of about 50,000 placed instances, as release 1.3's does. Release 1.3 stays the signed-off release, and it loses a log entry when ``mgmt_rst_n`` abandons a performed ``LOG_DATA`` read (*Open items* below).
+Release 1.4 hands over the layout of run fresh-19, built by the flow at commit fb954ac from the RTL in ``rtl/``, which holds the event log's mark and removal since commit 2f80389 (*Interface*, section Reading the log). It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit fb954ac, with a new, empty build folder, ran every stage from synthesis to the verdict in 4 hours and 11 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-19). No stage of the build was kept from an earlier one. A management reset that abandons a ``LOG_DATA`` read loses no entry: the bench's ``test=log_sweep`` fails on release 1.3's RTL and passes on this RTL (run log-sweep-01).
 
 Contents
 ========
@@ -13,6 +11,127 @@ The views are built by ``make`` from a clean checkout into ``build/ect/views/``.
 
 Figures against the targets
 ===========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.4 (run fresh-19)
+     - State
+   * - Read throughput per decoder
+     - at least 35.2 GB/s
+     - 70.41 GB/s, 2 decoders
+     - met
+   * - Write throughput
+     - at least 70.4 GB/s
+     - 70.41 GB/s
+     - met
+   * - Read latency without contention
+     - at most 10 cycles
+     - 5 cycles, in the bench and at the ports of the routed netlist
+     - met
+   * - Func setup, slow, typical and fast corner
+     - closed
+     - +10.0, +133.1 and +195.3 ps
+     - met
+   * - Hold and removal, both modes
+     - closed
+     - worst +0.8 ps (fast corner, func and shift); func +25.5 ps slow, +16.4 ps typical
+     - met
+   * - core_clk insertion delay
+     - at most 350 ps
+     - 340.2 ps slow, 228.8 ps fast
+     - met
+   * - core_clk skew
+     - at most 80 ps
+     - 56.9 ps slow, 44.3 ps fast
+     - met
+   * - Regional trunks
+     - within 30 ps
+     - 12.4 ps slow, 15.7 ps fast
+     - met
+   * - Port registers from the mean arrival
+     - within 35 ps
+     - 30.9 ps slow, 22.6 ps fast
+     - met
+   * - Gated share of core_clk flops
+     - at least 90%
+     - 99.0%
+     - met
+   * - SLVT share of cells
+     - at most 32%
+     - 13.7%
+     - met
+   * - Clock-pin slew, typical corner
+     - at most 60 ps
+     - 46.6 ps
+     - met
+   * - Scan chain length
+     - at most 1,000 flops
+     - 945 flops, 16 chains
+     - met
+   * - Die area
+     - at most 25,800 um2
+     - 25,761.1 um2
+     - met
+   * - Starting and final utilization
+     - 50% at the start
+     - 50.8% and 61.2% outside the macros and halos
+     - met
+   * - Static IR drop
+     - at most 2.5%
+     - 1.60% (11.2 mV)
+     - met
+   * - Power on the workload
+     - reported
+     - 127.1 mW
+     - reported
+   * - DRC, LVS, routing rules
+     - clean
+     - pass (the DRC deck's 258 rules, 0 judged markers)
+     - met
+
+The figures come from run fresh-19's ``make signoff`` and its own checks. Power and IR drop are estimates, because the macros' power is only what their typical Liberty states, and every path that touches a macro is timed on the macros' typical view at each corner. The layout holds 81,126 standard cells without fill, decap and taps, 1.6 times the requirements' estimate of about 50,000 placed instances.
+
+Open items
+==========
+
+Nothing in release 1.4 fails, and ``signoff/pending`` is empty.
+
+Known weaknesses
+================
+
+* Small margins: hold +0.8 ps at the fast corner in func and shift, from ``u_ingress.line[302]`` into ``wdata_in[14]`` of ``u_buffer.ram[5]``; the ECO kept its first round, which ended under the rounds' 2 ps hold margin, since its second and third rounds read worse setup. Func setup +10.0 ps at the slow corner. The latest ``core_clk`` sink is 340.2 ps against 350 ps, and the port registers lie up to 30.9 ps from their mean against 35 ps. A top that times the block flat can read hold inside it a few ps worse than the block does alone.
+* One build from an empty folder has signed off this commit's flow, on 14 threads on this machine (run fresh-19); a second build to compare it byte for byte has not run. A build on another thread count, another machine or other tool versions may route differently; the ECO's margins then decide whether it signs off.
+* The ``u_flow.head_read_address`` fan-out paths read -118.8 ps on the routed database and closed only through the ECO's skew buffers and 327 swaps to a lower threshold.
+* The ECO's route recovery and the trunk's second route with a clock net did not run in this build, since every route came clean and the latest-sink step took no trim. The recovery is tested against a stand-in router in CI (runs eco-route-test-01 and eco-route-test-02), and the trunk's second route was run on run fresh-16's database (run insertion-trunk-01).
+* The one-decoder build is simulated at the RTL only (``make ci-one-decoder``): no synthesis, layout or sign-off of it.
+* The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. Equivalence of the final netlist with the synthesised one is proved for every output, register and macro input, with scan_en held at 0, and the scan outputs are not compared.
+* The crossing entry for ``scan_out[0]`` names the ``held_addr`` bus, on which the mgmt chain ends in this layout, and must follow it when the chain is stitched again.
+
+Changes since release 1.3
+=========================
+
+* RTL: a ``LOG_DATA`` read marks the entry, and a ``LOG_DATA`` write of a marked entry removes it (ID version 8'h02), so that a read that ``mgmt_rst_n`` abandons loses no entry (commit 2f80389; *Interface*, section Reading the log).
+* Placement holds the capture logic of ``mc_rd_valid``, ``d2d_rd_credit`` and ``d2d_wr_valid`` at their pins (``flow/port_fences.tcl``), and global routing derates M4 by 0.05 and M6 not at all.
+* The clock stage's scan restitch moves only a pin that serves a chain's output alone, and fails if any other connection changes.
+* The routing stage splits a leaf-tree net whose wire delay on the global routes exceeds 20 ps, so that its far leaves are driven by a copy of its driver (``flow/clock_split.tcl``, *Clock trunk*, section Stretched leaf nets).
+* The ECO's shift pass holds the nets of short func setup paths untouched; an ECO route that leaves violations routes the nets that its report names again, up to three more times; whenever a clock net loses its wires, every trunk net is routed again with it; and the latest-sink step prints a sink over the limit as a miss and the build goes on to its verdict.
+* CI runs the bench on the one-decoder build and on a one-line fault that only that build shows, and the route recovery against a stand-in router.
+
+Release 1.3
+===========
+
+Release 1.3 hands over the layout of run fresh-06, built from the RTL frozen at commit 9a17b81 by the flow at commit 84d593d. It is **signed off**, and it is the first release that one make call rebuilt from nothing: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 84d593d, with a new, empty build folder, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-06). A second such build of the same commit (run fresh-07) gave the same layout, byte for byte, and the same verdict. ``signoff run signoff/ect.toml --release`` on the same build then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.3* in the run records). No stage of the build was kept from an earlier one. It loses a log entry when ``mgmt_rst_n`` abandons a ``LOG_DATA`` read that the core side has performed (*Open items of 1.3*); use release 1.4 instead.
+
+Contents of 1.3
+---------------
+
+The views are built by ``make`` from a clean checkout into ``build/ect/views/``. *Integration*, section Views, lists each file, how it is rebuilt and which figures are estimates. The buffer and log macros are placed without layout in the GDS, because the kit ships none for them.
+
+Figures against the targets of 1.3
+----------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -96,18 +215,18 @@ Figures against the targets
 
 The figures come from run fresh-06's ``make signoff`` and its own checks, and the release run on the same build gave the same sign-off figures. Power and IR drop are estimates, because the macros' power is only what their typical Liberty states, and every path that touches a macro is timed on the macros' typical view at each corner.
 
-Open items
-==========
+Open items of 1.3
+-----------------
 
 Nothing in release 1.3 fails. At its release ``signoff/pending`` kept two rows under which nothing fails:
 
 * ``log_pop_on_mgmt_reset``: a ``LOG_DATA`` read that ``mgmt_rst_n`` abandons after the core has performed it loses its log entry. Closing it needs the management side to confirm receipt before the pop commits.
 * ``limit_planned_cells``: the locked limits plan 100,000 cells against the requirements' about 50,000 placed instances; the sign-off run counts 58,204 synthesised cells; the requirements count placed instances, and release 1.3 places 80,723 standard cells without fill, decap and taps (run fresh-06's clock report), 1.6 times the estimate, so the design is over it. The limits now plan 50,000 cells and the row is gone.
 
-Now ``signoff/pending`` keeps ``log_pop_on_mgmt_reset``, for release 1.3, and release 1.4's own-check misses in run fresh-16, ``core_clk_insertion_delay``, ``core_clk_skew`` and ``core_clk_port_register_spread``, which release 1.3 meets.
+Release 1.4 closes ``log_pop_on_mgmt_reset``.
 
-Known weaknesses
-================
+Known weaknesses of 1.3
+-----------------------
 
 * Small margins: hold +3.0 ps at the fast corner in shift, on ``d2d_wr_data[76]`` into ``u_wr_path.in_data[76]``, and +6.6 ps in func; func setup +10.3 ps at the slow corner; port registers 32.2 ps from the mean at the fast corner against 35 ps. A top that times the block flat can read hold inside it a few ps worse than the block does alone.
 * Two builds from an empty folder have signed off this commit, and both gave the same layout, byte for byte (runs fresh-06 and fresh-07), on 14 threads. A build on another thread count, another machine or other tool versions has not run, and its detailed route may differ; the ECO's margins then decide whether it signs off (*Release 1.3* in the run records, section Clean builds of this commit).
@@ -118,8 +237,8 @@ Known weaknesses
 * The kit has no LVS deck: sign-off traced the GDS's metal and vias to the cells' pins and extracted no device. Equivalence of the final netlist with the synthesised one is proved for every output, register and macro input, with scan_en held at 0, and the scan outputs are not compared.
 * The crossing entry for ``scan_out[0]`` names the last flop of the mgmt chain in this layout, and must follow it when the chain is stitched again.
 
-Changes since release 1.2
-=========================
+Changes in 1.3 since release 1.2
+--------------------------------
 
 * Every routing step of the ECO stage recovers from DRT-1231 by one shared procedure (``flow/eco_route.tcl``): it clears the wires of the instances whose pins have no access point and routes again. One make call at commit c71bfd7 (run fresh-01) had stopped in the last step on DRT-1231, for want of such a recovery.
 * Each routed ECO round is extracted and timed in func and shift with its clock-pin slew at the typical corner. The next round starts from the better of the round and its input, and the rounds stop once setup, hold and clock-pin slew keep their margins, or once a trial of the threshold step on a round that misses only setup would close it (``flow/eco_round_result.sh``, ``flow/eco_pick.py``). Every round repairs hold in shift before its route.
@@ -359,7 +478,7 @@ Changes since release 1.0
 Release 1.0
 ===========
 
-Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and so did the release run on the same build, in which 23 checks passed and routing, DRC, LVS, slack, clocks and electrical failed (*Release 1.0* in the run records). Its open items are listed below. Use release 1.3 instead.
+Release 1.0 hands over the layout of run eco-01, built at commit b15b733 from the RTL frozen at commit 9a17b81. It is **not signed off**. The whole sign-off run on it (run signoff-02) ended with ``SIGNOFF FAIL``, and so did the release run on the same build, in which 23 checks passed and routing, DRC, LVS, slack, clocks and electrical failed (*Release 1.0* in the run records). Its open items are listed below. Use release 1.4 instead.
 
 Contents of 1.0
 ---------------

@@ -2,45 +2,45 @@
 
 Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansion chiplet. On reads it takes a 576-bit line of two RS(36,32) codewords from the memory controller, corrects one symbol per codeword, and hands the die-to-die adapter 512 data bits with host SEC-DED check bits, a link CRC-16, a poison bit and the tag. On writes it checks the host code and the CRC of the adapter's line and encodes both codewords. It is one flat ASAP7 block, `ect`, clocked at 1.1 GHz, with nine 128x64 buffer macros and a 256x32 event-log macro.
 
-![Routed layout of release 1.3: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture's script from run fresh-06's final database](runs/pictures/fresh-06-layout.png)
+![Routed layout of release 1.4: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture's script from run fresh-19's final database](runs/pictures/fresh-19-layout.png)
 
-**Which layout is signed off.** Release 1.3, run fresh-06's layout at commit 84d593d (RTL of commit 9a17b81), is the signed-off release, and its picture is above. `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 84d593d, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 3 hours and 22 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-06.rst](runs/fresh-06.rst)); `signoff run signoff/ect.toml --release` on the same build passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.3.rst](runs/release-1.3.rst)), and a second build of that commit gave the same layout byte for byte ([runs/fresh-07.rst](runs/fresh-07.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst). Release 1.3 loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed (`log_pop_on_mgmt_reset` in [signoff/pending](signoff/pending)).
+**Which layout is signed off.** Release 1.4, run fresh-19's layout, is the signed-off release, and its picture is above. It is built by the flow of commit fb954ac (this commit's stage and sign-off inputs are the same) from the RTL in `rtl/`, which holds the log's mark and removal since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no log entry: the bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01). `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit fb954ac, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 4 hours and 11 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-19.rst](runs/fresh-19.rst)); the hand-off views under `build/ect/views/` come from that layout. Its release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
-**Which layout is not signed off.** Release 1.4 is what `make` builds from this commit: this commit's flow on the RTL with the log's mark and removal, in `rtl/` since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no entry. The bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01; CI run ci-23). Its layout is not signed off, and release 1.3's layout, of commit 84d593d, is the last signed-off one. The last build of release 1.4 that reached a verdict, run fresh-16 (the flow of commit 51dd58a, the stage inputs of commit b0fd5b4), ended with `SIGNOFF FAIL ect (not signed off): 26 passed; failed: routing; open: clocks`, and the own clock check failed ([runs/fresh-16.rst](runs/fresh-16.rst)). Func setup +10.1 ps and hold +5.1 ps at sign-off, with equivalence, RTL, gate-level simulation, crossings, power, drop, slack, electrical, LVS and DRC passing. It missed in two places. 27 `core_clk` register clock pins of the write path, behind one leaf-tree net that the global router had stretched to 181.5 um, arrived up to 376.5 ps at the slow corner against the 350 ps insertion limit, so the own clock check missed insertion delay (376.5 ps), skew (85.4 ps against 80 ps) and the port registers' spread (59.9 ps against 35 ps), and sign-off's `clocks` found ten port registers 58.1 ps from the mean against 45.45 ps. And the ECO's latest-sink step routed the nets of 31 clock trims that it took off beside the kept trunk wires, where sign-off's `routing` found 12 M6 spacing markers that the router did not report. The flow mends both since commits 4c9fb59 and de4dbcf: the routing stage splits a leaf-tree net whose wire delay on the global routes exceeds 20 ps (run clock-split-01: the latest sink at global route from 355.0 to 331.4 ps on run fresh-16's database), and the ECO routes the trunk nets again with any clock net that loses its wires (run insertion-trunk-01: sign-off's `routing` found no marker on run fresh-16's database with it). No build with both mends has reached a verdict yet; run fresh-17 stopped at global route on the split's first form ([runs/fresh-17.rst](runs/fresh-17.rst)). The own clock check's misses of run fresh-16, with their cause, stay in [signoff/pending](signoff/pending) until a build shows them gone. The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
+Release 1.3, the layout before it (run fresh-06, commit 84d593d), loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed; release 1.4 replaces it.
 
-Open: release 1.4's sign-off. [signoff/pending](signoff/pending) keeps `log_pop_on_mgmt_reset`, which fails no check and holds for release 1.3, and release 1.4's own-check misses in run fresh-16, `core_clk_insertion_delay`, `core_clk_skew` and `core_clk_port_register_spread`, which release 1.3 meets. Release 1.3's margins are thin in places (hold +3.0 ps at the fast corner in shift, func setup +10.3 ps, port registers 32.2 ps against 35 ps at the fast corner), and its known weaknesses are listed in the release notes.
+Open: [signoff/pending](signoff/pending) is empty. Release 1.4's margins are thin in places: hold +0.8 ps at the fast corner in both modes, into the `wdata_in` pins of a buffer macro; func setup +10.0 ps; the latest `core_clk` sink 340.2 ps against the 350 ps insertion limit; port registers 30.9 ps from their mean against 35 ps at the slow corner. Its known weaknesses are listed in the release notes. The functional ECO on release 1.3's database that was tried first never routed and is outside the build and CI; its scripts run at commit b4c3c16 ([doc/eco_log.rst](doc/eco_log.rst)).
 
 ## Targets and results
 
-The figures of this table come from run fresh-06 (commit 84d593d), the build of release 1.3, the signed-off layout: its sign-off run and its own checks, whose figures the release run on the same build (run release-1.3) repeated. `runs/signoff.csv` holds them. Release 1.4's layout is not signed off; the record of run fresh-16 gives its latest figures. [runs/index.rst](runs/index.rst) gives each run's commit.
+The figures of this table come from run fresh-19 (commit fb954ac), the build of release 1.4, the signed-off layout: its sign-off run and its own checks. `runs/signoff.csv` holds the sign-off figures that its `--record` wrote. [runs/index.rst](runs/index.rst) gives each run's commit.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | fresh-06, `test=workload` | met |
-| Write throughput | at least 70.4 GB/s | 70.41 GB/s | fresh-06, `test=workload` | met |
-| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | fresh-06 (`scripts/read_latency.py`) | met |
-| Setup, both modes | closed | func +10.3 ps at the slow corner, +116.9 ps typical, +168.2 ps fast; shift +5,676.3 ps slow | fresh-06 | met |
-| Hold, both modes | closed | every hold and removal check passes at every corner; worst +3.0 ps (fast, shift), func +6.6 ps (fast) | fresh-06 | met |
-| core_clk insertion delay | at most 350 ps | 337.5 ps slow, 229.5 ps fast, extracted | fresh-06 (`scripts/clock_report.tcl`) | met |
-| core_clk skew | at most 80 ps | 68.4 ps slow, 49.2 ps fast | fresh-06 | met |
-| Regional trunks within 30 ps | 30 ps | 14.4 ps slow, 6.2 ps fast | fresh-06 | met |
-| Port registers from the mean arrival | 35 ps | 29.6 ps slow, 32.2 ps fast | fresh-06 | met |
-| Mgmt tree from the core mean in shift | 35 ps | +13.0 ps slow, -12.1 ps fast | fresh-06 | met |
-| core_clk flops behind a regional gate | at least 90% | 99.0% | fresh-06 | met |
-| SLVT share of cells | at most 32% | 16.6% | fresh-06 | met |
-| Clock-pin slew, typical corner | at most 60 ps | 53.4 ps, no pin over | fresh-06 | met |
-| Slew, all pins | at most 320 ps | no pin over; worst 317.5 ps at the fast corner | fresh-06 | met |
-| Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-06 | met |
-| Placed instances | about 50,000 (the requirements' estimate) | 80,723 standard cells without fill, decap and taps, 1.6 times the estimate; 62,306 synthesized cells against the size check's bar of 75,000. Release 1.4's latest layout, not signed off: 81,152 standard cells without fill, decap and taps (run fresh-16), also 1.6 times the estimate | fresh-06 (the clock report's cell count, the synthesis report); fresh-16 (the picture script's count and sign-off's placed cells on its final database) | over the estimate |
-| Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-06 (`scripts/check_floorplan.tcl`) | met |
-| Final utilization | no limit | 61.2% outside the macros and halos | fresh-06 (`scripts/utilization.tcl`) | reported |
-| Static IR drop | at most 2.5% | 1.59%, fed at the M7 supply pins | fresh-06 | met (estimate, macros by their stated power) |
-| Power, workload | reported | 126.8 mW | fresh-06 | reported (estimate) |
-| LVS | clean | pass | fresh-06 | met |
-| DRC and routing rules | no error beyond a stock block's | DRC: 0 judged markers in 58 of 288 windows; router rules: pass | fresh-06 | met (DRC on the sampled windows) |
-| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | fresh-06 (`scripts/scan_shift.py`, which then checked lengths only against the list; the checks of the limit came after, run scan-limit-01) | met |
-| Mutants caught | 85% and 70% | 100% and 100% | fresh-06 | met |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | fresh-06 | met |
+| Read throughput per decoder | at least 35.2 GB/s | 70.41 GB/s, 2 decoders | fresh-19, `test=workload` | met |
+| Write throughput | at least 70.4 GB/s | 70.41 GB/s | fresh-19, `test=workload` | met |
+| Read latency, no contention | at most 10 cycles | 5 cycles in the bench, 5 cycles at the ports of the routed netlist | fresh-19 (`scripts/read_latency.py`) | met |
+| Setup, both modes | closed | func +10.0 ps at the slow corner, +133.1 ps typical, +195.3 ps fast; shift +5,753.4 ps slow | fresh-19 | met |
+| Hold, both modes | closed | every hold and removal check passes at every corner; worst +0.8 ps (fast, func and shift), func +25.5 ps slow and +16.4 ps typical | fresh-19 | met |
+| core_clk insertion delay | at most 350 ps | 340.2 ps slow, 228.8 ps fast, extracted | fresh-19 (`scripts/clock_report.tcl`) | met |
+| core_clk skew | at most 80 ps | 56.9 ps slow, 44.3 ps fast | fresh-19 | met |
+| Regional trunks within 30 ps | 30 ps | 12.4 ps slow, 15.7 ps fast | fresh-19 | met |
+| Port registers from the mean arrival | 35 ps | 30.9 ps slow, 22.6 ps fast | fresh-19 | met |
+| Mgmt tree from the core mean in shift | 35 ps | +7.5 ps slow, -19.1 ps fast | fresh-19 | met |
+| core_clk flops behind a regional gate | at least 90% | 99.0% | fresh-19 | met |
+| SLVT share of cells | at most 32% | 13.7% | fresh-19 | met |
+| Clock-pin slew, typical corner | at most 60 ps | 46.6 ps, no pin over | fresh-19 | met |
+| Slew, all pins | at most 320 ps | no pin over; worst 297.1 ps at the fast corner | fresh-19 | met |
+| Die area | at most 25,800 um2 | 25,761.1 um2 | fresh-19 | met |
+| Placed instances | about 50,000 (the requirements' estimate) | 81,126 standard cells without fill, decap and taps, 1.6 times the estimate; 61,985 synthesized cells against the size check's bar of 75,000 | fresh-19 (the picture script's count and sign-off's placed cells, the synthesis report) | over the estimate |
+| Starting utilization | 50% | 50.8% of the area outside the macros and halos, on the placed database | fresh-19 (`scripts/check_floorplan.tcl`) | met |
+| Final utilization | no limit | 61.2% outside the macros and halos | fresh-19 (`scripts/utilization.tcl`) | reported |
+| Static IR drop | at most 2.5% | 1.60% (11.2 mV), fed at the M7 supply pins | fresh-19 | met (estimate, macros by their stated power) |
+| Power, workload | reported | 127.1 mW | fresh-19 | reported (estimate) |
+| LVS | clean | pass | fresh-19 | met |
+| DRC and routing rules | no error beyond a stock block's | DRC: the deck's 258 rules, 0 judged markers; router rules: pass | fresh-19 | met |
+| Scan chains | at most 1,000 flops each | 16 chains, longest 945, every chain shifts through the routed netlist | fresh-19 (`scripts/scan_shift.py`) | met |
+| Mutants caught | 85% and 70% | 100% and 100% | fresh-19 | met |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 99.2% of branches | fresh-19 | met |
 
 ## Using the repository
 
