@@ -60,7 +60,7 @@ shift      1               1             Both root muxes pass ``scan_clk``. Rese
 
 The other two combinations are neither constrained nor timed. You must treat ``scan_mode`` as static and change it only under both resets (section Test mode), because the root muxes switch between running clocks and the shifted state is not a valid functional state.
 
-In func, ``core_clk`` passes a root mux and a root buffer to four regional clock gates and an ungated branch, and each of these drives a balanced spine of buffers along the strip. The insertion delay to each flop and macro clock pin must stay within 350 ps at the slow corner, to match the neighbours that share ``core_clk``. The latency to give those neighbours is the mean late arrival at the block's ``core_clk`` flops with extracted parasitics, which *Clock trunk*, section Latency for the neighbours, gives for the layout of release 1.3 (run fresh-06, commit 84d593d): 304.3 ps at the slow corner and 197.3 ps at the fast corner. The table below is the placement estimate of run cts-14, kept for the mgmt and shift trees.
+In func, ``core_clk`` passes a root mux and a root buffer to four regional clock gates and an ungated branch, and each of these drives a balanced spine of buffers along the strip. The insertion delay to each flop and macro clock pin must stay within 350 ps at the slow corner, to match the neighbours that share ``core_clk``. The latency to give those neighbours is the mean late arrival at the block's ``core_clk`` flops with extracted parasitics, 314.3 ps at the slow corner and 207.1 ps at the fast corner in release 1.4 (run fresh-19's clock report; *Clock trunk*, section Latency for the neighbours, gives release 1.3's by region). The table below is the placement estimate of run cts-14, kept for the mgmt and shift trees.
 
 ``mgmt_clk`` is asynchronous to ``core_clk``. It passes its own mux at the west end and a chain of delay buffers to a small tree for the 63 flops of the register port. The two domains meet only at the register handshake and at the reset synchronizers, and the constraints bound those crossings by one ``core_clk`` period without clock latency. The ``reg_*`` budgets count from the mgmt tree's own mean arrival, so the chain costs no slack in func. Note that the timing models carry the whole mgmt tree, chain included, into every ``reg_*`` arc.
 
@@ -107,7 +107,7 @@ The minimum of 40 ns is four ``mgmt_clk`` periods or 44 ``core_clk`` cycles. You
 
 While the core domain is in reset, the block drives ``mc_rd_credit``, ``d2d_wr_credit``, ``d2d_rd_valid`` and ``mc_wr_valid`` low and ignores every notice, valid and credit. Lines in flight are lost. The controller and the adapter must reset their credit state with ``core_rst_n`` and drive no notice, valid or credit that the block would sample before the fourth ``core_clk`` edge after ``core_rst_n`` rises. A ``mgmt_rst_n`` alone leaves the register port idle with ``reg_ack`` low, and the host must lower ``reg_req`` while it is asserted. See *Specification*, section Resets, and *Interface*, section Resets at the ports.
 
-The signed-off layout, release 1.3, loses a log entry on ``mgmt_rst_n``: a ``LOG_DATA`` read that the reset abandons after the core side has performed it takes its entry out of the log, and the repeated read returns the next one. Release 1.4, which ``make`` builds from this commit's RTL, loses none: a ``LOG_DATA`` read marks the oldest entry and leaves it in the log, and only a ``LOG_DATA`` write removes a marked entry, so a host that repeats the access that the reset abandoned, as *Interface*, section Reading the log, asks, takes every entry once. Release 1.4's layout is not signed off (*Open items* below).
+The signed-off layout, release 1.4, loses no log entry on ``mgmt_rst_n``: a ``LOG_DATA`` read marks the oldest entry and leaves it in the log, and only a ``LOG_DATA`` write removes a marked entry, so a host that repeats the access that the reset abandoned, as *Interface*, section Reading the log, asks, takes every entry once. Release 1.3, the layout before it, loses one: a ``LOG_DATA`` read that the reset abandons after the core side has performed it takes its entry out of the log, and the repeated read returns the next one.
 
 Test mode
 =========
@@ -134,7 +134,7 @@ Chains      Flops                                       Per chain
 13 to 15    write                                       768
 ==========  ==========================================  ============
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the scan stage of run fresh-09, release 1.4's build, 12,706 flops in all (release 1.3: 405 in chain 1 and 12,705 in all); the scan stage stops if a chain would exceed 1,000 flops, and the floorplan check and the scan shift check the list again. The chains are stitched by location after placement, and the clock stage then changes the order within each chain so that the flops of one leaf clock net follow each other, without changing a chain's length or ports. The first stages of the two-flop synchronizers and the flops of the reset synchronizers are plain flops and stay out of the chains. The order of the flops in each chain is written to ``build/ect/scan_chains.txt``, which is not among the hand-off views.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The lengths come from the scan stage of run fresh-19, release 1.4's build, 12,706 flops in all (release 1.3: 405 in chain 1 and 12,705 in all); the scan stage stops if a chain would exceed 1,000 flops, and the floorplan check and the scan shift check the list again. The chains are stitched by location after placement, and the clock stage then changes the order within each chain so that the flops of one leaf clock net follow each other, without changing a chain's length or ports. The first stages of the two-flop synchronizers and the flops of the reset synchronizers are plain flops and stay out of the chains. The order of the flops in each chain is written to ``build/ect/scan_chains.txt``, which is not among the hand-off views.
 
 Power
 =====
@@ -267,10 +267,10 @@ To see the check fail, add ``--break``. It then checks a copy of the views in wh
 Open items
 ==========
 
-* Release 1.4, the layout that ``make`` builds from this commit with the log's mark and removal, is not signed off. Its latest build from an empty folder (run fresh-16, commit b0fd5b4) reached sign-off with func setup +10.1 ps and hold +5.1 ps and failed it: 27 register clock pins of the write path arrive at up to 376.5 ps, over the 350 ps insertion limit, with ten port registers behind them over sign-off's port skew limit, and 12 M6 spacing markers lie on clock trim nets that the ECO's last step routed again. The flow mends both since commits 4c9fb59 and de4dbcf, and no build with those mends has reached a verdict yet. Views built from this commit are not a hand-off. Release 1.3 is the signed-off layout, and it loses a log entry on ``mgmt_rst_n`` as described under Resets.
-* Release 1.3, run fresh-06's layout at commit 84d593d, is signed off: one ``make signoff`` from an empty build folder (run fresh-06) and ``signoff run --release`` on the same build (run release-1.3) both end with ``SIGNOFF PASS`` (*Release notes*, release 1.3). Release 1.2, run clean-04's layout, was signed off in a build assembled over three make calls, and release 1.1, run eco-10's layout, was signed off with ECO rounds built by earlier commits and adopted. Release 1.0, the older layout of run eco-01, is not signed off.
+* Release 1.4, run fresh-19's layout (the flow of commit fb954ac, the RTL in ``rtl/`` with the log's mark and removal), is signed off: one ``make signoff`` from an empty build folder ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (*Release notes*, release 1.4). The views that ``make`` builds from this commit are its hand-off.
+* Release 1.3, run fresh-06's layout at commit 84d593d, was signed off (runs fresh-06 and release-1.3) and loses a log entry on ``mgmt_rst_n`` (section Resets); use release 1.4. Release 1.2, run clean-04's layout, was signed off in a build assembled over three make calls, and release 1.1, run eco-10's layout, was signed off with ECO rounds built by earlier commits and adopted. Release 1.0, the older layout of run eco-01, is not signed off.
 * The GDS of release 1.0 breaks DRC, LVS and the router's rules, because the ECO stage wrote its database after extraction had re-encoded the wires. Do not merge that GDS into a tape-out.
-* Small margins in release 1.3 (run fresh-06): func setup +10.3 ps at the slow corner, hold +6.6 ps in func and +3.0 ps in shift at the fast corner, the latter from ``d2d_wr_data[76]`` to ``u_wr_path.in_data[76]``, and port registers 32.2 ps from the mean against 35 ps at the fast corner. Clock-pin slew is 53.4 ps against 60 ps at the typical corner. A top that times the block flat can read hold inside it a few ps worse than the block does alone, so it should check hold at the port registers again, since +3.0 ps is what the block keeps on its own.
-* The ``core_clk`` latency for the neighbours comes from run fresh-06 (*Clock trunk*, section Latency for the neighbours): 304.3 ps mean at the slow corner and 197.3 ps at the fast corner. In shift the mgmt registers sit +13.0 ps and -12.1 ps from the core registers' mean. Release 1.2 (run clean-04) had 305.1 ps and 198.3 ps, release 1.1 (run eco-10) 304.9 ps and 198.0 ps, and release 1.0 (run eco-01) 305.3 ps and 198.2 ps.
+* Small margins in release 1.4 (run fresh-19): hold +0.8 ps at the fast corner in func and shift, from ``u_ingress.line[302]`` into ``wdata_in[14]`` of ``u_buffer.ram[5]``, func setup +10.0 ps at the slow corner, the latest ``core_clk`` sink 340.2 ps against 350 ps, and port registers 30.9 ps from the mean against 35 ps at the slow corner. Clock-pin slew is 46.6 ps against 60 ps at the typical corner. A top that times the block flat can read hold inside it a few ps worse than the block does alone, so it should check hold at the block's inputs again, since +0.8 ps is what the block keeps on its own.
+* The ``core_clk`` latency for the neighbours, the mean late arrival over the block's ``core_clk`` flops in func with extracted parasitics, is 314.3 ps at the slow corner and 207.1 ps at the fast corner in release 1.4 (run fresh-19's clock report). In shift the mgmt registers sit +7.5 ps and -19.1 ps from the core registers' mean. *Clock trunk*, section Latency for the neighbours, gives release 1.3's figures by region (304.3 ps and 197.3 ps); release 1.2 (run clean-04) had 305.1 ps and 198.3 ps, release 1.1 (run eco-10) 304.9 ps and 198.0 ps, and release 1.0 (run eco-01) 305.3 ps and 198.2 ps.
 * The constraints set no clock slew limit. Only sign-off's electrical and clock-pin checks hold the tree's slew.
 * In release 1.0 the clock trunk's non-default rule draws M6 and M7 wires at twice the minimum width, which breaks the kit's rules M6.W.3 and M7.W.3 at every short piece and jog of a trunk net. Since run cts-15 the rule draws three times the minimum width, and runs signoff-04 to signoff-07 found no marker in the deck's sampled windows.
