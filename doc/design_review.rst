@@ -473,4 +473,4 @@ Rows L1 to L10 come from checking the log removal change of release 1.4 before i
      - The release notes, the README and ``signoff/pending`` still give ``log_pop_on_mgmt_reset`` as open with the old plan of a receipt before the pop.
      - minor
      - Scope the pending row to release 1.3 and describe the mark in a release 1.4 section of the release notes.
-     - ``signoff/pending`` now scopes the row to release 1.3. The release notes wait for release 1.4.
+     - Fixed: release 1.4 is signed off (run fresh-19), the row has left ``signoff/pending``, and the release notes describe the mark under release 1.4.
