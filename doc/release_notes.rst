@@ -2,7 +2,7 @@
 Ironwork-ECT release 1.4
 ==========================
 
-Release 1.4 hands over the layout of run fresh-19, built by the flow at commit fb954ac from the RTL in ``rtl/``, which holds the event log's mark and removal since commit 2f80389 (*Interface*, section Reading the log). It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit fb954ac, with a new, empty build folder, ran every stage from synthesis to the verdict in 4 hours and 11 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-19). No stage of the build was kept from an earlier one. A management reset that abandons a ``LOG_DATA`` read loses no entry: the bench's ``test=log_sweep`` fails on release 1.3's RTL and passes on this RTL (run log-sweep-01).
+Release 1.4 hands over the layout of run fresh-19, built by the flow at commit fb954ac from the RTL in ``rtl/``, which holds the event log's mark and removal since commit 2f80389 (*Interface*, section Reading the log). It is **signed off**: ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit fb954ac, with a new, empty build folder, ran every stage from synthesis to the verdict in 4 hours and 11 minutes and ended with ``SIGNOFF PASS ect: 28 passed`` and every own check passing (run fresh-19). No stage of the build was kept from an earlier one. ``signoff run signoff/ect.toml --release`` on the same build, with an empty ``signoff/pending``, then ended with ``SIGNOFF PASS ect: 29 passed`` (*Release 1.4* in the run records). A management reset that abandons a ``LOG_DATA`` read loses no entry: the bench's ``test=log_sweep`` fails on release 1.3's RTL and passes on this RTL (run log-sweep-01).
 
 Contents
 ========

@@ -1138,3 +1138,13 @@ reached, so the figure does not exist.
      - 0 (router), routing check pass, DRC pass
      - 12,305.0
      - ``fresh-19.rst``
+   * - release-1.4
+     - 83928a0 (on run fresh-19's build)
+     - ``signoff run --release`` with an empty ``signoff/pending`` and run fresh-19's recorded figures: ``SIGNOFF PASS ect: 29 passed``, record 20 of 20
+     - +10.0
+     - 0.0
+     - +0.8
+     - \-
+     - routing and DRC pass
+     - 12,305.0
+     - ``release-1.4.rst``

@@ -4,7 +4,7 @@ Ironwork-ECT is the link ECC translator of one DRAM channel on a memory-expansio
 
 ![Routed layout of release 1.4: the ten macros, the registers coloured by clock region and the clock trunk, drawn by make layout-picture's script from run fresh-19's final database](runs/pictures/fresh-19-layout.png)
 
-**Which layout is signed off.** Release 1.4, run fresh-19's layout, is the signed-off release, and its picture is above. It is built by the flow of commit fb954ac (this commit's stage and sign-off inputs are the same) from the RTL in `rtl/`, which holds the log's mark and removal since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no log entry: the bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01). `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit fb954ac, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 4 hours and 11 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-19.rst](runs/fresh-19.rst)); the hand-off views under `build/ect/views/` come from that layout. Its release notes are [doc/release_notes.rst](doc/release_notes.rst).
+**Which layout is signed off.** Release 1.4, run fresh-19's layout, is the signed-off release, and its picture is above. It is built by the flow of commit fb954ac (this commit's stage inputs are the same) from the RTL in `rtl/`, which holds the log's mark and removal since commit 2f80389 (*Interface*, section Reading the log), so that a management reset loses no log entry: the bench's `test=log_sweep` fails on release 1.3's RTL with the lost entry and passes on this RTL (run log-sweep-01). `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit fb954ac, with a new, empty build folder on 14 threads, ran every stage from synthesis to the verdict in 4 hours and 11 minutes and ended with `SIGNOFF PASS ect: 28 passed` and every own check passing ([runs/fresh-19.rst](runs/fresh-19.rst)); the hand-off views under `build/ect/views/` come from that layout. `signoff run signoff/ect.toml --release` on the same build, with this commit's empty `signoff/pending` and the figures that the build recorded, passed with `SIGNOFF PASS ect: 29 passed` ([runs/release-1.4.rst](runs/release-1.4.rst)). Its release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 Release 1.3, the layout before it (run fresh-06, commit 84d593d), loses a log entry when `mgmt_rst_n` abandons a `LOG_DATA` read that the core side has performed; release 1.4 replaces it.
 
